@@ -63,10 +63,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core edges on the 0.48 um site and 3.78 um row grids, 360 to 364 um in from
-# the die edges.
-export DIE_AREA = 0 0 2460 3690
-export CORE_AREA = 360 362.88 2100 3326.40
+# The die is 1.5 times as tall as wide and sized for 52% utilization of the
+# measured cell and SRAM area. Core edges on the 0.48 um site and 3.78 um row
+# grids, 360 to 363 um in from the die edges.
+export DIE_AREA = 0 0 2414 3621
+export CORE_AREA = 360 362.88 2053.92 3258.36
 
 export FOOTPRINT_TCL = $(MEZDRA_ROOT)/flow/floorplan.tcl
 export PDN_TCL = $(MEZDRA_ROOT)/flow/pdn.tcl
@@ -103,6 +104,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 500}
 
 # Chains are stitched by location once global placement has placed the flops.
 export POST_GLOBAL_PLACE_TCL = $(MEZDRA_ROOT)/flow/scan_stitch.tcl
+
+# Spare cells join after global placement, so that they sit beside the logic
+# and the detailed placer legalizes them with it.
+export PRE_DETAIL_PLACE_TCL = $(MEZDRA_ROOT)/flow/spare_cells.tcl
 
 export POST_DETAIL_PLACE_TCL = $(MEZDRA_ROOT)/flow/supplies.tcl
 
