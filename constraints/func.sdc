@@ -7,11 +7,6 @@ source [file join $constraints_dir mezdra_clocks.sdc]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The scan clock gates are closed because their enable is test_mode and
-# scan_en. The timer does not pass the constant through the gate's latch.
-set_case_analysis 0 [get_pins u_core.u_cam_occ.u_scan_gate.u_cell/GCLK]
-set_case_analysis 0 [get_pins u_core.u_core_occ.u_scan_gate.u_cell/GCLK]
-
 source [file join $constraints_dir mezdra_camera.sdc]
 source [file join $constraints_dir mezdra_height.sdc]
 source [file join $constraints_dir mezdra_scan.sdc]
