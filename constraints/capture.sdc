@@ -3,9 +3,13 @@ set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir mezdra_clocks.sdc]
 
 # MODE
-# At-speed capture: test mode with scan_en low, two functional pulses.
+# At-speed capture: test mode with scan_en low, two functional pulses. The
+# tester holds both resets high, as in shift, because test_mode bypasses their
+# synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports cam_rst_n]
+set_case_analysis 1 [get_ports core_rst_n]
 
 # The scan clock gates are closed because scan_en is low. The timer does not
 # pass the constant through the gate's latch.

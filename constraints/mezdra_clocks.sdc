@@ -32,6 +32,24 @@ if {$mezdra_mode ne "shift"} {
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# DUTY CYCLE
+# At their pins cam_clk may have 45 to 55% duty and core_clk 48 to 52%. A path
+# from one edge to the other then loses up to 1.0 ns (cam_clk) or 0.2 ns
+# (core_clk) of setup. Every hgt_clk edge comes from a falling edge of core_clk
+# and the height data from its rising edge, so the whole window against
+# hgt_clk moves by up to 0.2 ns either way. The timer has no duty-cycle range,
+# so both extremes are added to the uncertainty of the paths they shorten.
+if {$mezdra_mode ne "shift"} {
+    set cam_edges [get_clocks {cam_clk cam_clk_occ}]
+    set core_edges [get_clocks {core_clk core_clk_occ}]
+    set_clock_uncertainty -setup 1.6 -rise_from $cam_edges -fall_to $cam_edges
+    set_clock_uncertainty -setup 1.6 -fall_from $cam_edges -rise_to $cam_edges
+    set_clock_uncertainty -setup 0.5 -rise_from $core_edges -fall_to $core_edges
+    set_clock_uncertainty -setup 0.5 -fall_from $core_edges -rise_to $core_edges
+    set_clock_uncertainty -setup 0.8 -from $core_edges -to [get_clocks hgt_clk]
+    set_clock_uncertainty -hold 0.25 -from $core_edges -to [get_clocks hgt_clk]
+}
+
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 

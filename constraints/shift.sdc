@@ -35,6 +35,17 @@ set_output_delay -clock scan_clk -min 0.0 $other_outputs
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold -from [get_ports scan_en]
 
+# The first capture pulse leaves a controller two core_clk periods after the
+# scan_en fall reaches its synchronizer, long before the two scan_clk periods
+# above. Every scan enable pin (scan flops and the lane and readout clock
+# gates) must therefore settle within scan_enable_bound of the fall at the pin.
+# The clock-controller simulation measures the shortest fall-to-pulse time and
+# fails unless it is 1.5 times this bound. The 20 ns are the tester's latest
+# input delay, which the bound counts from.
+set scan_enable_bound 10.0
+set_max_delay [expr {20.0 + $scan_enable_bound}] -ignore_clock_latency \
+    -from [get_ports scan_en] -to [get_pins -hierarchical */SCE]
+
 # The tester does not compare hgt_clk during shift. The divider launches on the
 # falling edge, at the strobe, and is observed through its chain instead.
 set_false_path -to [get_ports hgt_clk]
