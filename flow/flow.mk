@@ -5,7 +5,7 @@ FLOW_ROOT := $(abspath $(FLOW_SOURCE)/..)
 MEZDRA_RTL ?= $(FLOW_ROOT)/rtl
 MEZDRA_SDC ?= $(FLOW_ROOT)/constraints/mezdra_flow.sdc
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mezdra/base
@@ -30,7 +30,7 @@ config_part = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(FLOW_CONFIG)
 FLOW_SDC_PARTS = $(wildcard $(dir $(MEZDRA_SDC))mezdra_*.sdc)
 SYNTH_INPUTS = $(sort $(wildcard $(MEZDRA_RTL)/*.sv) $(FLOW_SDC_PARTS))
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl pdn.tcl pad_feeds.tcl tracks.tcl fastroute.tcl scan_common.tcl scan_replace.tcl)
-PLACE_INPUTS = $(addprefix $(FLOW_SOURCE)/,scan_common.tcl scan_stitch.tcl supplies.tcl)
+PLACE_INPUTS = $(addprefix $(FLOW_SOURCE)/,scan_common.tcl scan_stitch.tcl spare_cells.tcl supplies.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_SOURCE)/,clock_tree.tcl clock_pins.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix $(FLOW_SOURCE)/,pre_global_route.tcl global_route.tcl post_route.tcl)
 FINAL_INPUTS = $(addprefix $(FLOW_SOURCE)/,place_report.tcl clock_report.tcl clock_wires.tcl clock_pins.tcl)
