@@ -52,8 +52,13 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# The signoff command and the project's own scripts on the final layout.
-signoff: final fill
+# The signoff command and the project's own scripts on the final layout. The
+# checkout's commit and changes are taken before the flow starts, for the
+# run's record.
+signoff:
+	mkdir -p build/signoff
+	scripts/provenance.sh >build/signoff/provenance.txt
+	$(MAKE) --no-print-directory final fill
 	SIGNOFF_FLOW=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
 
 clean:

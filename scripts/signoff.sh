@@ -46,6 +46,24 @@ step clock-tree make --no-print-directory clock-tree LAYOUT_RESULTS="$results" L
 step tm2-spacing make --no-print-directory tm2-spacing LAYOUT_RESULTS="$results"
 step outline make --no-print-directory outline LAYOUT_RESULTS="$results"
 
+# PROVENANCE
+# The record names the commit that the flow started from, and says so when the
+# tree had changes.
+provenance=build/signoff/provenance.txt
+if [[ ! -s $provenance ]]; then
+    failed=$((failed + 1))
+    failures+=("provenance")
+    echo "=== provenance: $provenance missing"
+else
+    cat "$provenance"
+    if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
+        cp "$provenance" runs/signoff_provenance.txt
+    fi
+    if ! grep -q "^tree clean" "$provenance"; then
+        echo "=== provenance: run from a changed tree"
+    fi
+fi
+
 echo "failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
 exit $((failed != 0))
