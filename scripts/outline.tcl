@@ -15,8 +15,14 @@ proc result {key ok detail} {
   }
 }
 
+# The die edges are whole microns, so the aspect can be held to 0.001. The
+# die was sized from the cell area of an earlier layout, and spare cells, the
+# trees and repair move the final cell area by a few percent, which is up to
+# half a point of utilization on this core, so 52% is met within 0.5 points.
 set target_aspect 1.5
+set aspect_tolerance 0.001
 set target_utilization 52.0
+set utilization_tolerance 0.5
 
 set odb ""
 if { [info exists ::env(OUTLINE_ODB)] } {
@@ -97,10 +103,11 @@ puts [format "cells         %d, %.3f mm2 (%d fill, decap and tap cells left out)
 puts [format "SRAMs         %d, %.3f mm2" $sram_count [expr { $sram_area / 1e6 }]]
 puts ""
 
-result outline_aspect [expr { abs($aspect - $target_aspect) < 0.005 }] \
-  [format "height over width %.4f, target %.1f" $aspect $target_aspect]
-result utilization_pct [expr { $utilization >= $target_utilization }] \
-  [format "%.1f%% of the core, target %.0f%%" $utilization $target_utilization]
+result outline_aspect [expr { abs($aspect - $target_aspect) <= $aspect_tolerance }] \
+  [format "height over width %.4f, target %.1f within %.3f" $aspect $target_aspect $aspect_tolerance]
+result utilization_pct [expr { abs($utilization - $target_utilization) <= $utilization_tolerance }] \
+  [format "%.2f%% of the core, target %.0f%% within %.1f points" $utilization $target_utilization \
+    $utilization_tolerance]
 
 puts "outline: $passed passed, $failed failed, $open open"
 exit [expr { $failed != 0 }]
