@@ -33,12 +33,16 @@ if {$mezdra_mode ne "shift"} {
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # DUTY CYCLE
-# At their pins cam_clk may have 45 to 55% duty and core_clk 48 to 52%. A path
-# from one edge to the other then loses up to 1.0 ns (cam_clk) or 0.2 ns
-# (core_clk) of setup. Every hgt_clk edge comes from a falling edge of core_clk
-# and the height data from its rising edge, so the whole window against
-# hgt_clk moves by up to 0.2 ns either way. The timer has no duty-cycle range,
-# so both extremes are added to the uncertainty of the paths they shorten.
+# At their pins cam_clk may have 45 to 55% duty, core_clk 48 to 52% and
+# scan_clk 40 to 60%. A path from one edge to the other then loses up to 1.0 ns
+# (cam_clk), 0.2 ns (core_clk) or 4.0 ns (scan_clk) of setup. Every hgt_clk
+# edge comes from a falling edge of core_clk and the height data from its
+# rising edge, so the whole window against hgt_clk moves by up to 0.2 ns either
+# way. The timer has no duty-cycle range, so both extremes are added to the
+# uncertainty of the paths they shorten.
+set scan_edges [get_clocks scan_clk]
+set_clock_uncertainty -setup 5.2 -rise_from $scan_edges -fall_to $scan_edges
+set_clock_uncertainty -setup 5.2 -fall_from $scan_edges -rise_to $scan_edges
 if {$mezdra_mode ne "shift"} {
     set cam_edges [get_clocks {cam_clk cam_clk_occ}]
     set core_edges [get_clocks {core_clk core_clk_occ}]

@@ -31,9 +31,7 @@ foreach { kind master_name } $spare_kinds {
 }
 
 # Regions
-# The lane channels and the central band are the gaps between the SRAM rows,
-# each row's halo taken off.
-set halo [lindex $::env(MACRO_PLACE_HALO) 1]
+# The lane channels and the central band are the gaps between the SRAM rows.
 set rows {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -47,8 +45,8 @@ if { [llength $rows] != 4 } {
 }
 set regions {}
 for { set index 1 } { $index < [llength $rows] } { incr index } {
-  set low [expr { [lindex $rows [expr { $index - 1 }] 1] + $halo }]
-  set high [expr { [lindex $rows $index 0] - $halo }]
+  set low [lindex $rows [expr { $index - 1 }] 1]
+  set high [lindex $rows $index 0]
   lappend regions [list $low $high]
 }
 
