@@ -3,8 +3,10 @@
 # changes alone. One cluster goes to each tile of the lane channels and the
 # central band that holds enough logic, at the centre of that logic, so that a
 # fix finds spares close to the registers it changes. Every input is tied low
-# by a tie cell of the cluster and every output is left open; the flop is held
-# in reset with its clock low. The detailed placer legalizes the clusters.
+# by a tie cell of the cluster and every output is left open. The flop is held
+# in reset, and its clock pin joins the local clock net (the lane's gated clock
+# in a lane channel, the core clock in the central band), so that it is a sink
+# of the tree like any register. The detailed placer legalizes the clusters.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,8 +32,17 @@ foreach { kind master_name } $spare_kinds {
   }
 }
 
+proc output_net { inst_name pin } {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if { $inst eq "NULL" } {
+    error "spare cells: no instance $inst_name"
+  }
+  return [[$inst findITerm $pin] getNet]
+}
+
 # Regions
-# The lane channels and the central band are the gaps between the SRAM rows.
+# The lane channels and the central band are the gaps between the SRAM rows,
+# from the south: lane 1, the band, lane 0.
 set rows {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -49,6 +60,12 @@ for { set index 1 } { $index < [llength $rows] } { incr index } {
   set high [lindex $rows $index 0]
   lappend regions [list $low $high]
 }
+
+set region_clocks [list \
+  [output_net u_core.u_lane1_gate.u_cell GCLK] \
+  [output_net u_core.u_core_occ.u_clock_or.u_cell X] \
+  [output_net u_core.u_lane0_gate.u_cell GCLK]]
+set supply_nets [list [$block findNet VDD] [$block findNet VSS]]
 
 set core [$block getCoreArea]
 set core_x1 [expr { [$core xMin] / double($dbu) }]
@@ -96,6 +113,7 @@ foreach key [lsort -dictionary [array names tile_total]] {
   }
   set x [expr { $tile_sum_x($key) / $tile_total($key) }]
   set y [expr { $tile_sum_y($key) / $tile_total($key) }]
+  set clock_net [lindex $region_clocks [lindex [split $key ,] 0]]
   set prefix [format "spare_%02d" $cluster]
 
   set inputs {}
@@ -109,7 +127,14 @@ foreach key [lsort -dictionary [array names tile_total]] {
     lappend cluster_insts $inst
     set offset [expr { $offset + [$master getWidth] / double($dbu) }]
     foreach iterm [$inst getITerms] {
-      if { [$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      set type [[$iterm getMTerm] getSigType]
+      if { $type eq "POWER" } {
+        $iterm connect [lindex $supply_nets 0]
+      } elseif { $type eq "GROUND" } {
+        $iterm connect [lindex $supply_nets 1]
+      } elseif { $type eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK" } {
+        $iterm connect $clock_net
+      } elseif { [$iterm getIoType] eq "INPUT" } {
         lappend inputs $iterm
       }
     }
@@ -126,6 +151,8 @@ foreach key [lsort -dictionary [array names tile_total]] {
     set net [odb::dbNet_create $block ${prefix}_tie_$tie_index]
     $net setSigType SIGNAL
     [$tie findITerm L_LO] connect $net
+    [$tie findITerm VDD] connect [lindex $supply_nets 0]
+    [$tie findITerm VSS] connect [lindex $supply_nets 1]
     foreach iterm [lrange $inputs $first [expr { $first + $tie_loads - 1 }]] {
       $iterm connect $net
     }
@@ -133,9 +160,12 @@ foreach key [lsort -dictionary [array names tile_total]] {
     incr tie_index
   }
 
-  # Repair must neither buffer nor remove them.
+  # Repair must neither buffer nor remove them. The flop stays free, because
+  # the tree builder stops on a register that it may not touch.
   foreach inst $cluster_insts {
-    $inst setDoNotTouch 1
+    if { ![[$inst getMaster] isSequential] } {
+      $inst setDoNotTouch 1
+    }
   }
   incr cluster
 }
@@ -143,5 +173,4 @@ foreach key [lsort -dictionary [array names tile_total]] {
 if { $cluster < 16 } {
   error "spare cells: only $cluster tiles hold $tile_cells logic cells"
 }
-global_connect
 puts "Spare cells: $spare_count in $cluster clusters, [llength $regions] regions"

@@ -51,6 +51,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "low-transparent lockup latches ahead of the falling-edge registers of a chain"
 
+# SPARE CELLS
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "spare cells for metal-only fixes, inputs tied low and outputs open until a fix connects them"
+
 # PADS
 [[timing.macro_pin]]
 name = ["u_pad_e_*/pad", "u_pad_s_*/pad"]
