@@ -47,7 +47,7 @@ $(LAYOUT_OWN_SPEF)/nominal.spef: $(LAYOUT_ODB) $(LAYOUT_SOURCE)/extract_parasiti
 $(LAYOUT_OWN_SPEF)/%.spef: $(LAYOUT_OWN_SPEF)/nominal.spef
 	ln -sf nominal.spef $@
 
-.PHONY: clock-tree tm2-spacing outline
+.PHONY: clock-tree tm2-spacing outline congestion
 
 clock-tree: $(LAYOUT_SPEF_FILES)
 	CLOCK_TREE_ODB=$(LAYOUT_ODB) \
@@ -70,3 +70,14 @@ outline:
 	OUTLINE_ODB=$(LAYOUT_ODB) OUTLINE_PENDING=$(LAYOUT_PENDING) \
 	  $(LAYOUT_OPENROAD) -no_init -no_splash -exit $(LAYOUT_SOURCE)/outline.tcl \
 	  >$(LAYOUT_OUT)/outline.txt 2>&1; status=$$?; cat $(LAYOUT_OUT)/outline.txt; exit $$status
+
+# CONGESTION
+# Read before detailed routing, on the global-route database.
+congestion:
+	mkdir -p $(LAYOUT_OUT)
+	CONGESTION_ODB=$(LAYOUT_RESULTS)/5_1_grt.odb CONGESTION_MAP=$(LAYOUT_OUT)/congestion.csv \
+	  xvfb-run -a $(LAYOUT_OPENROAD) -no_init -no_splash -gui $(LAYOUT_SOURCE)/congestion.tcl \
+	  >$(LAYOUT_OUT)/congestion.log 2>&1; status=$$?; \
+	  sed -n '/^region/,$$p' $(LAYOUT_OUT)/congestion.log >$(LAYOUT_OUT)/congestion.txt; \
+	  grep '^FAIL' $(LAYOUT_OUT)/congestion.log; cat $(LAYOUT_OUT)/congestion.txt; \
+	  test $$status -eq 0 -a -s $(LAYOUT_OUT)/congestion.txt
