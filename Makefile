@@ -54,11 +54,13 @@ ci:
 # SIGN-OFF
 # The signoff command and the project's own scripts on the final layout. The
 # checkout's commit and changes are taken before the flow starts, for the
-# run's record.
+# run's record. The views are built first, since sign-off compares them with
+# the committed ones.
 signoff:
 	mkdir -p build/signoff
 	scripts/provenance.sh >build/signoff/provenance.txt
 	$(MAKE) --no-print-directory final fill
+	$(MAKE) --no-print-directory views
 	SIGNOFF_FLOW=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
 
 clean:
