@@ -148,7 +148,7 @@ foreach key [lsort -dictionary [array names tile_total]] {
     $tie setPlacementStatus PLACED
     lappend cluster_insts $tie
     set offset [expr { $offset + [$tie_master getWidth] / double($dbu) }]
-    set net [odb::dbNet_create $block ${prefix}_tie_$tie_index]
+    set net [odb::dbNet_create $block ${prefix}_low_$tie_index]
     $net setSigType SIGNAL
     [$tie findITerm L_LO] connect $net
     [$tie findITerm VDD] connect [lindex $supply_nets 0]
