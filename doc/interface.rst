@@ -97,8 +97,33 @@ by the clock named in the table, outputs change only after that clock's edges.
      - scan_clk
      - scan chain outputs
 
-In operation test_mode and scan_en are held at 0 and scan_clk may be stopped.
-scan_out is then driven but carries no information.
+In operation test_mode and scan_en are held at 0. scan_clk may be stopped at either
+level or run, because test_mode = 0 blocks it after its clock gate, so a level held
+from power-up cannot hold the functional clocks. scan_out is then driven but carries
+no information.
+
+The clocks must meet these duty cycles at their pins. The height window and the
+camera window below hold at every corner across the whole range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - duty cycle
+   * - cam_clk
+     - 20 ns
+     - 45 to 55%
+   * - core_clk
+     - 10 ns
+     - 48 to 52%
+   * - scan_clk
+     - 40 ns
+     - 40 to 60%
+
+core_clk is the tightest, because hgt_clk's edges come from its falling edges while
+the height data leave on its rising edges. The pad list with bond pad positions is in
+the integration notes.
 
 Camera bus
 ----------
@@ -303,8 +328,8 @@ Test modes
 
 There are eight scan chains, scan_in[i] to scan_out[i]. Chain 0 holds the camera
 domain and chains 1 to 7 the core domain. The clock controllers' own registers are
-not in a chain. In test modes the reset synchronizers are bypassed, so cam_rst_n and
-core_rst_n act directly.
+not in a chain. In test modes the reset synchronizers are bypassed, so the tester
+holds cam_rst_n and core_rst_n high throughout shift and capture.
 
 The tester applies scan_in and scan_en 4 to 20 ns after a scan_clk rising edge and
 strobes scan_out 20 ns before the next rising edge. The tester must keep this
@@ -313,7 +338,8 @@ protocol:
 * scan_clk stays low from one period (40 ns) before scan_en falls until one period
   after scan_en rises;
 * scan_en stays low for at least four scan_clk periods (160 ns);
-* cam_rst_n and core_rst_n stay high during shift;
+* cam_rst_n and core_rst_n stay high whenever test_mode is 1, in shift and in
+  capture;
 * hgt_clk is not compared during shift, because it changes on the falling edge of
   scan_clk, at the strobe;
 * cam_clk and core_clk run during capture.

@@ -21,46 +21,55 @@ Units
      - clock
      - job
      - cells (estimate)
+     - cells (r01)
    * - receiver
      - mezdra_receiver
      - cam_clk
      - DDR capture of data, cam_lv and cam_fv on both edges, pairing of two words into one FIFO entry
      - 800
+     - 91
    * - camera FIFO
      - mezdra_cam_fifo
      - cam_clk, core_clk
      - 8 entries of 44 bits in flops, Gray pointers, two-flop synchronizers
      - 1,500
+     - 948
    * - unpacker and control
      - mezdra_control
      - core_clk
      - separates pixel words from configuration writes, holds the registers, counts words and frames, starts the readout
      - 1,500
+     - 495
    * - pixel lane (two)
      - mezdra_lane
      - core_clk, gated
      - one pixel per cycle: state read, five-frame terms, modulation, peak update, state write
      - 6,500 each
+     - 1,784 each
    * - readout
      - mezdra_readout
      - core_clk, gated
      - reads both lanes alternately, parabolic fit, CORDIC arctangent, fringe order, window correction
      - 12,500
+     - 5,624
    * - transmitter
      - mezdra_transmitter
      - core_clk
      - output registers and the hgt_clk divider
      - 400
+     - 45
    * - clock controllers (two)
      - mezdra_clock_ctrl
      - cam_clk or core_clk, scan_clk
      - functional clock, two capture pulses, shift clock
      - 200
+     - 65 with resets
    * - total
      -
      -
      -
      - 29,900
+     - 10,836
 
 The number of pixel lanes is the parameter ``LANES`` of the top. It is 2. One lane
 would own all eight SRAMs as two banks, would need a 25 MHz camera clock and would
@@ -68,6 +77,12 @@ halve the scan throughput, which is a change of the specification. The cell coun
 the first synthesis decides it: ``LANES`` stays 2 unless the two-lane count is above
 31,000 by more than the one-lane count is below it. The count and the decision are in
 the run records.
+
+The first synthesis (r01) counted 10,836 logic cells by unit in a hierarchical run,
+as in the last column, and 13,637 cells in the flow's flat run, 3,860 of them flops.
+The estimates assumed wider datapaths than the arithmetic needs, so the two-lane
+design is far below 31,000 and ``LANES`` stays 2. Nothing is padded or cut. The
+planned size is corrected to 14,000 cells beside the first estimate of 31,000.
 
 Data flow
 ---------
@@ -369,19 +384,20 @@ The die is 1.5 times as tall as wide. With 2.11 mm2 of SRAM and about 0.75 mm2 o
 placed cells (buffers and tree included), 52% utilization needs a core near 5.5 mm2.
 An SRAM row with its spine and side columns is 1,801 um wide (two 685.5 um macros,
 a 100 um spine and two 165 um columns), and the east pad row needs about 3.0 mm. We
-start from a die of 2.53 x 3.80 mm with 360 um from each die edge to the core. At RTL
+started from a die of 2.53 x 3.80 mm with 360 um from each die edge to the core. At RTL
 freeze the outline is fixed as the largest of three: the measured area at 52%, the
-SRAM row width, and the longest pad row.
+SRAM row width, and the longest pad row. If the measured area is the smallest, the
+side columns and the supply pads are trimmed within their own rules until it decides.
 
-The longest pad row decides. The east row holds 38 pads of 80 um (22 outputs, six
-IOVDD/IOVSS pairs and two VDD/VSS pairs), 3,040 um in all, and each pad row ends
-320 um from the die edge (70 um seal ring, 70 um bond pad, 180 um pad cell). The die
-is therefore at least 3,680 um tall, and at 1.5 times its width we take 2,460 x
-3,690 um. With 360 um from each die edge, the core is about 1,740 x 2,964 um
-(5.16 mm2). An SRAM row (1,471 um) leaves side columns of about 134 um. The measured
-area at 52% would need only about 4.9 mm2, and the row width about 1,471 um, so both
-are smaller. The supply pads are already at the least that their rules allow, so
-utilization stays below 52% (49.7% on the final layout).
+The first full layout (r03) measured 0.436 mm2 of placed cells and 2.113 mm2 of SRAM.
+At 52% they need a core of 4.90 mm2, which with 360 um from each die edge gives a die
+of 2,414 x 3,621 um (8.74 mm2) and a core of 1,694 x 2,895 um. Each pad row ends
+320 um from the die edge (70 um seal ring, 70 um bond pad, 180 um pad cell), so the
+east row has 2,981 um and holds at most 37 pads of 80 um. With the pad rule below it
+carries 36. An SRAM row (1,471 um, 1,491 um with halos) leaves side columns of about
+100 um. So the measured area decides, and the die is held to it by a goal on
+die_area_um2 of at most 8.75 mm2. The aspect and the utilization are checked by our
+own outline script on the final layout.
 
 ::
 
@@ -397,7 +413,7 @@ utilization stays below 52% (49.7% on the final layout).
    +-----------------------------------------------------+
         south pads: scan_out
 
-The SRAM rows sit flush with the core's north and south edges and about 170 um in
+The SRAM rows sit flush with the core's north and south edges and about 110 um in
 from the west and east edges. Each row holds two SRAMs with a 100 um vertical spine
 between them. Each lane channel (about 220 um) lies between two rows whose pins face
 it. The central band holds the receiver at the west, the readout in the middle and the
@@ -428,8 +444,43 @@ Pads
      - scan_out[7:0]
      - sg13g2_IOPadOut16mA
 
-Every edge has at least two VDD/VSS pad pairs. The east edge has one IOVDD/IOVSS pair
-for every four outputs. An I/O filler separates supply pads that would otherwise abut.
+The west, north and south edges have at least two VDD/VSS pad pairs each and the east
+edge one. The east edge has one IOVDD/IOVSS pair for every four outputs, so it carries
+22 outputs, six IO pairs and one core pair (36 pads). The core pair that the east row
+cannot hold at the frozen outline goes to the south edge, which then has three. The
+core grid is fed from all four edges through its ring, and r03 showed 0.34% of static
+drop with two pairs on every edge, so one pair fewer on the east leaves the drop far
+inside its 3%. An I/O filler separates supply pads that would otherwise abut. The pad
+list in ring order is in the integration notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signal pads
+     - VDD/VSS pairs
+     - IOVDD/IOVSS pairs
+     - pads
+   * - west
+     - 23
+     - 2
+     - 1
+     - 29
+   * - north
+     - 14
+     - 2
+     - 1
+     - 20
+   * - east
+     - 22
+     - 1
+     - 6
+     - 36
+   * - south
+     - 8
+     - 3
+     - 2
+     - 18
 
 Power
 -----
@@ -466,5 +517,46 @@ of the camera domain, and chains 1 to 7 share the core domain's registers in equ
 parts, cut from one serpentine over the die. A register's domain and edge are found
 by tracing its clock pin back to a controller. Each scan_out is the AND of its
 chain's last register and test_mode, so the pins stay low and known in operation. The lanes and the readout have clock gates with a test enable. SRAMs,
-clock gates, clock muxes and synchronizers are all behind wrappers. A few hundred
-spare cells are spread over the core after placement for metal-only changes.
+clock gates, clock muxes and synchronizers are all behind wrappers.
+
+Spare cells
+-----------
+
+Spare cells let a functional fix be made by metal changes alone. They are added after
+global placement and legalized with the logic. The lane channels and the central
+band are cut into tiles of 140 x 140 um, and every tile that holds at least 100 logic
+cells gets one cluster at the centre of its logic, so that a fix finds spares beside
+the registers that it changes. A cluster holds the gates that a small fix needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_nand2_2, sg13g2_nor2_2
+     - 1 each
+     - gating and decoding terms
+   * - sg13g2_inv_2
+     - 2
+     - polarity
+   * - sg13g2_buf_2
+     - 1
+     - a new load or a delay
+   * - sg13g2_mux2_2
+     - 1
+     - a new select or a hold path
+   * - sg13g2_a21oi_1
+     - 1
+     - a set or clear term
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - a new register, scan flop with reset
+   * - sg13g2_tielo
+     - 3
+     - tie the inputs, at most seven each
+
+Every spare input is tied low and every output is left open, so a spare flop sits in
+reset with its clock low and joins no chain and no tree. The spares and their ties
+are marked so that repair neither buffers nor removes them. The r04 count is given in
+its run record.
