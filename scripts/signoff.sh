@@ -30,9 +30,10 @@ step() {
 
 signoff_run() {
     mkdir -p build/signoff
-    local record=()
-    [[ ${SIGNOFF_RECORD:-0} == 1 ]] && record=(--record)
-    signoff run signoff/mezdra.toml -D flow="$flow" -j "$cores" --out "$out" "${record[@]}" | tee build/signoff/mezdra.log
+    local options=()
+    [[ ${SIGNOFF_RECORD:-0} == 1 ]] && options+=(--record)
+    [[ ${SIGNOFF_RELEASE:-0} == 1 ]] && options+=(--release)
+    signoff run signoff/mezdra.toml -D flow="$flow" -j "$cores" --out "$out" "${options[@]}" | tee build/signoff/mezdra.log
     local status=${PIPESTATUS[0]}
     grep -q "^SIGNOFF PASS" build/signoff/mezdra.log && return "$status"
     return 1

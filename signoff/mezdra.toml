@@ -107,3 +107,21 @@ reason = "the FIFO clear asserts the camera side asynchronously and is released 
 # of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# make views builds them in build/views, and make views-update copies them here.
+[[rebuilt]]
+committed = "views/mezdra.lef"
+built = "build/views/mezdra.lef"
+
+[[rebuilt]]
+committed = "views/mezdra_*.lib"
+built = "build/views/mezdra_*.lib"
+
+[[rebuilt]]
+committed = "views/mezdra_*.sdc"
+built = "build/views/mezdra_*.sdc"
+
+[[rebuilt]]
+committed = "doc/pads.rst"
+built = "build/views/pads.rst"
