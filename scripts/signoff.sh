@@ -32,6 +32,7 @@ signoff_run() {
     mkdir -p build/signoff
     local options=()
     [[ ${SIGNOFF_RECORD:-0} == 1 ]] && options+=(--record)
+    # The command takes the release bars and the record in separate runs.
     [[ ${SIGNOFF_RELEASE:-0} == 1 ]] && options+=(--release)
     signoff run signoff/mezdra.toml -D flow="$flow" -j "$cores" --out "$out" "${options[@]}" | tee build/signoff/mezdra.log
     local status=${PIPESTATUS[0]}
@@ -43,7 +44,9 @@ step signoff signoff_run
 step occ make --no-print-directory occ FLOW_WORK="$flow" OCC_NETLIST="$results/6_final.v"
 step xcheck make --no-print-directory xcheck FLOW_WORK="$flow" XCHECK_NETLIST="$results/6_final.v"
 step scan-flush make --no-print-directory scan-flush SCAN_CHAINS="$reports/scan_chains.txt" SCAN_NETLIST="$results/6_final.v"
-step clock-tree make --no-print-directory clock-tree LAYOUT_RESULTS="$results" LAYOUT_SIGNOFF_SPEF="$out/parasitics"
+# The clock-tree figures take the extraction that make views had sign-off make
+# of this very layout, which stands even where the full run stops early.
+step clock-tree make --no-print-directory clock-tree LAYOUT_RESULTS="$results" LAYOUT_SIGNOFF_SPEF=build/signoff/views/parasitics
 step tm2-spacing make --no-print-directory tm2-spacing LAYOUT_RESULTS="$results"
 step outline make --no-print-directory outline LAYOUT_RESULTS="$results"
 
