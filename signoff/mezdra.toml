@@ -51,12 +51,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "low-transparent lockup latches ahead of the falling-edge registers of a chain"
 
-# SPARE CELLS
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for metal-only fixes, inputs tied low and outputs open until a fix connects them"
-
 # PADS
 [[timing.macro_pin]]
 name = ["u_pad_e_*/pad", "u_pad_s_*/pad"]
@@ -68,12 +62,6 @@ scheme = "reset"
 from = ["cam_rst_n", "core_rst_n"]
 modes = ["func"]
 reason = "reset pads, asserted asynchronously and released through two-flop synchronizers in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["cam_rst_n", "core_rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets directly"
 
 [[crossing]]
 scheme = "other"
