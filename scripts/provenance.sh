@@ -4,7 +4,9 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 commit=$(git rev-parse HEAD)
-changes=$(git status --porcelain --untracked-files=normal -- . ':!build')
+# The record files are the run's own output and are left out.
+changes=$(git status --porcelain --untracked-files=normal -- . ':!build' \
+    ':!runs/signoff.csv' ':!runs/signoff_provenance.txt')
 echo "commit $commit"
 echo "started $(date -u +%Y-%m-%dT%H:%M:%SZ)"
 if [[ -z $changes ]]; then

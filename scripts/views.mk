@@ -10,7 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 VIEWS_RESULTS ?= $(or $(FLOW_RESULTS),$(VIEWS_ROOT)/build/flow/results/ihp-sg13g2/mezdra/base)
 VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
+VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final_fill.gds
 VIEWS_NETLIST ?= $(VIEWS_RESULTS)/6_final.v
 
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
