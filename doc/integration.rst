@@ -9,10 +9,9 @@ every pixel in eight on-chip SRAMs, and after the last frame of a scan sends one
 registers are defined in the interface note (Mezdra-WLI interface), and everything
 behind them in the plan (Mezdra-WLI plan).
 
-Measured figures carry the run that produced them. Figures marked (r03) come from
-run r03, the last full sign-off, on a die of 2460 x 3690 um (r03). We are rebuilding
-the layout on a smaller die with a shorter east pad row, and these figures will be
-replaced by that run's.
+Measured figures carry the run that produced them. Figures marked (r04) come from
+run r04, the sign-off of the layout at the frozen outline (die 2414 x 3621 um), and
+the model figures from ``make views`` on the same layout.
 
 Deliverables
 ------------
@@ -130,11 +129,10 @@ The supply pads follow three rules:
   pairs for its 22 outputs.
 * An I/O filler is placed between supply pads that would otherwise abut.
 
-The east row is the longest and sets the die height. In r03 it held 38 pads of
-80 um with two VDD/VSS pairs (r03). One of those pairs has moved to the south edge,
-which shortens the east row by two pads. Every core supply pad feeds the same
+The east row is the longest and sets the die height. It holds 36 pads of 80 um in
+2,981 um between the corner cells. Every core supply pad feeds the same
 TopMetal1/TopMetal2 ring, so the east side of the core is fed through the ring, and
-the static drop of the new layout will show the effect.
+the static drop stayed at 0.35% with one core pair on that edge (r04).
 
 Supplies and power
 ------------------
@@ -169,10 +167,10 @@ The kit has a fast view of the SRAM at -55 C only, so the fast timing model uses
      - value
    * - static IR drop per rail
      - 3%
-     - 0.34%, 4.0 mV (r03)
+     - 0.35% on VDD (4.25 mV), 0.20% on VSS (r04)
    * - power on the workload
      -
-     - 104 mW (r03)
+     - 104.5 mW at the typical corner (r04)
 
 Power is given for the bench's workload case, which receives two pixels per core
 cycle during a line and sends one height per core cycle in readout.
@@ -191,72 +189,84 @@ Pad timing at the pins
 Camera words are at the pins 1.5 to 5.5 ns after every cam_clk edge and are captured
 on the following edge, 10 ns later. The capture registers sit right behind their
 pads, so the pad-to-register path tracks the camera clock tree. Sign-off met the
-camera window with a port skew of 0.29 ns (r03).
+camera window at every corner, with the camera registers' clocks within 0.079 ns of
+their mean at slow (r04). cam_clk may have 45 to 55% duty, which sign-off adds to the
+half-cycle paths.
 
 Every height bit is stable at the pins from 3.5 ns before to 3.5 ns after each
 hgt_clk edge, into 8 pF. hgt_clk edges lie half a core period after the core_clk
 rising edges, and the data change once per core cycle, so 1.5 ns of budget is left
 on each side. The hgt_clk divider is tapped 0.3 +/- 0.15 ns after the output
 registers at the slow corner, because the pad's falling edge lags its rising edge.
-The offset was +0.40 ns at slow and +0.14 ns at fast (r03). At the other corners
-only the pin window is held, and sign-off found at least 0.33 ns to spare in it at
-every corner (r03).
+The offset was +0.34 ns at slow (r04). At the other corners only the pin window is
+held. core_clk may have 48 to 52% duty, which moves every hgt_clk edge by up to
+0.2 ns against the data, and sign-off adds it to both sides of the window.
+
+The table gives sign-off's worst slack at the pins in func mode, with both duty
+extremes included (r04), beside the models' figures. The models keep only the latest
+clock-to-output of each arc and leave out derates, uncertainty and the duty range, so
+their height figures are the data valid time before and after each hgt_clk edge,
+against the 3.5 ns that the interface asks for.
 
 .. list-table::
    :header-rows: 1
 
    * - window
      - corner
-     - sign-off slack (ns)
-     - model slack (ns)
+     - sign-off slack (ns, r04)
+     - model (ns, r04)
    * - camera setup
      - slow
-     - not measured
-     - not measured
+     - 2.01
+     - setup 0.486 rising, 0.626 falling
    * - camera setup
      - typical
-     - not measured
-     - not measured
+     - 2.41
+     - setup 0.238 rising, 0.329 falling
    * - camera setup
      - fast
-     - not measured
-     - not measured
+     - 2.61
+     - setup 0.092 rising, 0.186 falling
    * - camera hold
      - slow
-     - not measured
-     - not measured
+     - 0.444
+     - hold 0.799 rising, 0.650 falling
    * - camera hold
      - typical
-     - not measured
-     - not measured
+     - at least 0.149 (worst hold of the corner)
+     - hold 0.524 rising, 0.424 falling
    * - camera hold
      - fast
-     - not measured
-     - not measured
-   * - height setup
+     - at least 0.080 (worst hold of the corner)
+     - hold 0.357 rising, 0.255 falling
+   * - height, before the edge
      - slow
-     - 0.508 (r03)
-     - not measured
-   * - height setup
+     - 0.326
+     - 5.115 valid before
+   * - height, before the edge
      - typical
-     - not measured
-     - not measured
-   * - height setup
+     - 0.284
+     - 4.863 valid before
+   * - height, before the edge
      - fast
-     - not measured
-     - not measured
-   * - height hold
+     - 0.277
+     - 4.750 valid before
+   * - height, after the edge
      - slow
-     - 0.337 (r03)
-     - not measured
-   * - height hold
+     - 0.092
+     - 4.448 valid after
+   * - height, after the edge
      - typical
-     - not measured
-     - not measured
-   * - height hold
+     - 0.312
+     - 4.441 valid after
+   * - height, after the edge
      - fast
-     - not measured
-     - not measured
+     - 0.489
+     - 4.521 valid after
+
+The camera model figures are the setup and hold that a reader's input must meet at
+the cam_data pins against cam_clk. In capture mode the height window's slack after
+the edge is 0.055 ns at slow (r04), the smallest at any pin.
 
 Each timing model is written by OpenROAD's ``write_timing_model`` from the corner's
 SPEF and func.sdc with propagated clocks. We write one corner per session, because
@@ -267,7 +277,9 @@ clocks are removed, so every arc refers to cam_clk or core_clk.
 
 The models leave out:
 
-* The 5% early and late derates and the board's driving cell.
+* Early (minimum) delays, since write_timing_model keeps the latest arc only.
+* The 5% early and late derates, the clock uncertainty, the duty range and the
+  board's driving cell.
 * hgt_clk as a clock. It is an output with a clock-to-output arc from core_clk, and
   a reader creates its own generated clock on it.
 * Shift and capture, which are timed only in sign-off.
@@ -364,28 +376,28 @@ controllers' own registers are not in a chain.
      - registers
    * - 0
      - cam_clk
-     - not measured
+     - 439 (r04)
    * - 1
      - core_clk
-     - not measured
+     - 503 (r04)
    * - 2
      - core_clk
-     - not measured
+     - 503 (r04)
    * - 3
      - core_clk
-     - not measured
+     - 504 (r04)
    * - 4
      - core_clk
-     - not measured
+     - 503 (r04)
    * - 5
      - core_clk
-     - not measured
+     - 503 (r04)
    * - 6
      - core_clk
-     - not measured
+     - 503 (r04)
    * - 7
      - core_clk
-     - not measured
+     - 502 (r04)
 
 The chain order follows these rules:
 
@@ -429,7 +441,11 @@ pulse. In the camera controller the synchronizer and both pulses take at most fi
 cam_clk periods (two for the synchronizer, one for its phase and two pulses), which
 fits the 160 ns capture window.
 
-The clock-controller simulation passed on the RTL and on the final netlist (r03).
+The clock-controller simulation passed on the RTL and on the final netlist (r04).
+Its runs with scan_clk held high from power-up, with the controllers started at all
+ones and at random, passed too; the r03 netlist, which had an OR in place of the
+AND-OR, failed them. The shortest time from the scan_en fall at the pin to the first
+capture pulse was 20.0 ns for core_clk and 40.1 ns for cam_clk, over 128 captures.
 Every capture gave exactly two full pulses of each functional clock, one period
 apart, shift gave none, and no runt was seen. Every high and low phase at a
 controller output was at least 45% of its period. Its deliberate failing run holds
@@ -438,8 +454,8 @@ bench's test_mode run applies the same sequence to the whole chip and sees exact
 two hgt_clk edges per capture and none in shift.
 
 The scan flush shifted a marker and a random sequence into all eight chains at once
-on the r03 layout, and every scan_out returned them after exactly the number of
-flip-flops in its chain (r03). Its failing run takes one flop out of chain 3 of the
+on the r04 layout, and every scan_out returned them after exactly the number of
+flip-flops in its chain (r04). Its failing run takes one flop out of chain 3 of the
 chain list, and chain 3 alone then fails. The flush uses flop and latch models with
 0.1 ns of output delay, because with zero delay the lockup latch and the falling
 registers behind it differ by delta cycles only.
@@ -478,11 +494,11 @@ the third core_clk rising edge of the reset, hgt_clk stops low, and after the re
 hgt_clk restarts with whole phases.
 
 The bench runs cam_reset, core_reset, reset_sweep, output_reset and first_access
-cover these rules, and every bench run passed in r03. reset_sweep asserts cam_rst_n,
+cover these rules, and every bench run passed in r04. reset_sweep asserts cam_rst_n,
 core_rst_n and both for 100 ns at 16 offsets from a cam_clk rising edge, each
 followed by a complete scan. The four-state reset check starts with no register
 initialised and holds both resets low for 100 ns, and it saw no unknown output in
-r03.
+r04.
 
 Latency, throughput and readout
 -------------------------------
@@ -516,19 +532,19 @@ then. The next scan begins with the first line at least 2,100 core cycles (21 us
      - source
    * - scan throughput
      - 2 pixels per core cycle
-     - 2.0 (r03)
+     - 2.0 (r04)
      - bench run workload
    * - readout throughput
      - 1 height per core cycle
-     - 1.0 (r03)
+     - 1.0 (r04)
      - bench run workload
    * - latency, last camera word to first height
      - 38 core cycles
-     - 30 at most, 29 in every run but fifo_rate (r03)
+     - 30 at most, 29 in every run but fifo_rate (r04)
      - every bench run
    * - readout length
      - 2,048 consecutive core cycles
-     - met (r03)
+     - met (r04)
      - every bench run
 
 The camera must keep three rules for the counts to hold. Every line has exactly
@@ -539,19 +555,22 @@ another length puts the following pixels at wrong positions until the next reset
 Known limits and open items
 ---------------------------
 
-* Every figure marked (r03) comes from the larger die and will be replaced by the
-  run on the smaller one.
-* Utilization was 49.4% against a target of 52% (r03), because the east pad row set
-  the die. The smaller die is meant to close this.
-* The per-corner pin slacks at typical and fast, the camera window slacks, every
-  timing model figure and the chain lengths have not been recorded yet.
-* The models cover func mode only and carry no derates, so the shift and capture
-  figures come from sign-off alone.
+* The height window after each hgt_clk edge has the least margin on the chip:
+  0.055 ns in capture and 0.092 ns in func at slow, with the full duty range of
+  core_clk (r04). A board whose core_clk oscillator cannot hold 48 to 52% has no
+  margin left.
+* Camera hold at typical and fast is bounded only by each corner's worst hold, since
+  no camera path was among the worst in those reports (r04).
+* The models cover func mode only and carry no early delays, derates or
+  uncertainty, so the shift and capture figures and every hold figure come from
+  sign-off alone.
 * The hgt_clk divider offset is held to its window at the slow corner only. At the
   other corners the pin window binds.
 * The parasitics come from the flow's nominal rules, scaled by 1.12 and 0.88 for the
-  corners (r03).
-* The kit's extra DRC rules were not run (r03).
-* Two bench mutants survive. A CORDIC decision at N = 0 can only affect pixels that
+  corners (r04).
+* The kit's extra DRC rules, which sign-off leaves out at this size, were run once on
+  the release GDS. Their result is in the release notes.
+* One bench mutant survives: a CORDIC decision at N = 0 can only affect pixels that
   are sent as invalid, which is argued and not proven. A scan_clk cut from the camera
-  domain only shows in shift, and the scan flush covers it instead.
+  domain (a survivor of an earlier draw) only shows in shift, and the scan flush
+  covers it instead.

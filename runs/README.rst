@@ -48,3 +48,13 @@ figures are marked as such. Area is the placed standard-cell area.
      - 0
      - 0.44
      - r03_final_signoff.rst
+   * - r04
+     - 2d51b8f
+     - filled GDS at the frozen outline, full sign-off: SIGNOFF PASS
+     - 0.277 (sign-off, hgt_data at fast)
+     - 0
+     - 0.055 (sign-off, hgt_data at slow)
+     - 0
+     - 0
+     - 0.44
+     - r04_closure_signoff.rst
