@@ -138,32 +138,32 @@ on the design as it stood. Where it failed, the design was fixed at the cause.
    * - L1
      - hgt_clk's edges come from falling edges of core_clk and the height data from its rising edges, while the constraints assumed exactly 50% duty. With r03's margins at the pins (setup 0.508 ns, hold 0.337 ns) a 55% oscillator moves every hgt_clk edge by 0.5 ns and leaves about -0.16 ns of hold. The camera's half-cycle captures depend on cam_clk's duty in the same way.
      - Fixed. The interface note gives each clock's duty range at its pin (cam_clk 45 to 55%, core_clk 48 to 52%, scan_clk 40 to 60%). The constraints add the range as inter-clock uncertainty on half-cycle paths and on every path into the height window, so sign-off times both extremes.
-     - sign-off setup and hold on the height and camera ports in func and capture at every corner; r04 record
+     - sign-off setup and hold on the height and camera ports in func and capture at every corner; r04: height window 0.277 ns setup and 0.055 ns hold at the duty extremes
    * - L2
      - The scan clock gate's latch is transparent only while scan_clk is low. With scan_clk parked high from power-up it keeps its power-up value, and a 1 there holds the controller's OR output high, so no functional edge passes. func.sdc assumed the gated output at 0.
      - Fixed. The OR cell became an AND-OR cell whose scan input is enabled by test_mode, so func mode does not depend on the latch. The interface note allows scan_clk at either level in operation.
-     - clock-controller simulation runs with scan_clk high from all-ones and random starts, RTL and final netlist
+     - clock-controller simulation runs with scan_clk high from all-ones and random starts, RTL and final netlist; they failed on the RTL and netlist of r03 and pass on r04
    * - L3
      - scan_en's fall into capture was timed only against scan_clk with a multicycle of two periods (80 ns), while the first capture pulse leaves a controller about two functional cycles after the fall reaches its synchronizer. A slow scan_en net would leave some flops shifting at the launch pulse.
      - Fixed. shift.sdc bounds scan_en to every scan enable pin (scan flops and the lane and readout clock gates) at 10 ns from its fall at the pin. The clock-controller simulation measures the shortest fall-to-pulse time and fails unless it is 1.5 times that bound.
-     - sign-off slack on the bound in shift mode; clock-controller simulation
+     - sign-off slack on the bound in shift mode (4.34 ns at slow, r04); clock-controller simulation (shortest fall-to-pulse 20.0 ns)
    * - L4
      - In capture test_mode bypasses the reset synchronizers, but capture.sdc held neither reset, their 10 ns bound referred to no edge, and removal was never checked, while the tester protocol held them high only in shift.
      - Fixed. The protocol holds both resets high whenever test_mode is 1, capture.sdc holds them by case analysis as shift.sdc does, and the clock-controller simulation's protocol monitor flags a reset low in a test mode.
-     - capture.sdc; protocol monitor with an expected-fail run
+     - capture.sdc; protocol monitor with an expected-fail run (r04)
    * - L5
      - The read pointer's Gray bits were bounded at 10 ns, which equals the shortest time between two of its changes. Path spread under that bound plus the source tree's skew can exceed the interval, so the camera side can capture a code that is neither the old nor the new pointer.
      - Fixed. Each pointer's bits are bounded to half the shortest time between its changes: 5 ns for the read pointer (an entry with one valid word pops in one core cycle) and 10 ns for the write pointer (one write a cam_clk period).
-     - sign-off slack on the crossing bounds in func and capture
+     - sign-off slack on the crossing bounds in func and capture (read pointer 4.18 ns under 5 ns, r04)
    * - L6
      - r03 was credited to a commit, but nothing tied the signed layout to it, and the flow ran in another build folder.
      - Fixed. make signoff writes the commit and the tree's changes before the flow starts, marks a run from a changed tree, and keeps the record beside the figures in runs/. r04 was built and signed from a committed state in the default build folder.
-     - r04 record
+     - runs/signoff_provenance.txt of r04
    * - L7
      - The plan promised spare cells for metal-only changes, and the layout had none.
      - Fixed. A scripted stage adds clusters of gates, a scan flop with reset and tie cells after global placement, in the lane channels and the central band beside the logic.
-     - r04 layout; sign-off structure and equivalence checks
+     - r04 layout (424 spares in 53 clusters); sign-off structure, equivalence and clock checks
    * - L8
      - The die was 4% over the area that 52% utilization gives, because the east row of 38 pads (two core pairs) set its height.
      - Fixed. The east edge keeps one core pair (36 pads) and the other moves south; the die is 2,414 x 3,621 um, held by a goal of at most 8.75 mm2 on die_area_um2.
-     - sign-off goals; own outline check on r04
+     - sign-off goals; own outline check on r04 (8.741 mm2, aspect 1.500, 52.13%)
