@@ -71,15 +71,23 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-set detail [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), target 52%%" \
-  $utilization $cell_area $macro_area $core_area]
-if { $utilization >= 52.0 } {
+# The 52% target holds on the final layout (make outline and sign-off's die
+# goal). The clock trees, hold buffers and repair are still to come here and
+# add about a point (r04: 51.1% placed, 52.1% final), so the placed design
+# must reach 50.5% inside a die no larger than the goal.
+set placed_target 50.5
+set die_goal 8750000.0
+set die_area [expr { $die_width * $die_height }]
+set detail [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), at least %.1f%% placed for 52%% final" \
+  $utilization $cell_area $macro_area $core_area $placed_target]
+if { $utilization >= $placed_target } {
   result utilization 1 $detail
 } elseif { [is_pending utilization_pct] } {
   puts "OPEN  utilization  $detail, listed in signoff/pending"
 } else {
   result utilization 0 $detail
 }
+result die_area [expr { $die_area <= $die_goal }] [format "%.0f um2, goal at most %.0f" $die_area $die_goal]
 
 # MACROS
 # Eight SRAMs inside the core, apart, with their halo free of cells, and their
