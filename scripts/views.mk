@@ -59,15 +59,15 @@ $(VIEWS_WORK)/constraints.hash: $(VIEWS_MODE_SDC) $(VIEWS_SOURCED_SDC) FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # LAYOUT AND NETLIST
-$(VIEWS_OUT)/mezdra.gds: $(VIEWS_GDS)
+# Copied whenever the content differs, since the source may be another file
+# of an older date.
+$(VIEWS_OUT)/mezdra.gds: $(VIEWS_GDS) FORCE
 	@mkdir -p $(@D)
-	cp $< $@.new
-	mv $@.new $@
+	cmp -s $< $@ || { cp $< $@.new && mv $@.new $@; }
 
-$(VIEWS_OUT)/mezdra.v: $(VIEWS_NETLIST)
+$(VIEWS_OUT)/mezdra.v: $(VIEWS_NETLIST) FORCE
 	@mkdir -p $(@D)
-	cp $< $@.new
-	mv $@.new $@
+	cmp -s $< $@ || { cp $< $@.new && mv $@.new $@; }
 
 $(VIEWS_OUT)/mezdra.lef: $(VIEWS_ODB) $(VIEWS_WORK)/scripts.hash
 	VIEWS_STEP=abstract VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_WORK)/abstract.lef \
