@@ -6,6 +6,7 @@ VIEWS_WORK = $(VIEWS_OUT)/work
 VIEWS_COMMITTED = $(VIEWS_ROOT)/views
 VIEWS_OPENROAD ?= openroad
 VIEWS_THREADS ?= 4
+VIEWS_PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
 VIEWS_RESULTS ?= $(or $(FLOW_RESULTS),$(VIEWS_ROOT)/build/flow/results/ihp-sg13g2/mezdra/base)
@@ -43,7 +44,7 @@ VIEWS_MODE_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CONSTRAINTS)/$(mode).sdc)
 VIEWS_SOURCED_SDC := $(addprefix $(VIEWS_CONSTRAINTS)/,$(shell sed -n \
   's/^source .* \([A-Za-z0-9_]*\.sdc\)\]$$/\1/p' $(VIEWS_MODE_SDC) 2>/dev/null | sort -u))
 
-$(VIEWS_WORK)/scripts.hash: $(VIEWS_SOURCE)/views.mk $(VIEWS_SOURCE)/write_views.tcl $(VIEWS_SOURCE)/pad_list.tcl FORCE
+$(VIEWS_WORK)/scripts.hash: $(VIEWS_SOURCE)/views.mk $(VIEWS_SOURCE)/write_views.tcl $(VIEWS_SOURCE)/pad_list.tcl $(VIEWS_SOURCE)/sort_liberty.py FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |' >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -155,7 +156,8 @@ $(VIEWS_OUT)/mezdra_%.lib: $(VIEWS_OUT)/mezdra_%.spef $(VIEWS_ODB) $(VIEWS_WORK)
 	  $(views_openroad) $(VIEWS_SOURCE)/write_views.tcl $(call views_log,model_$*)
 	test "$$(sed -n 1p $(VIEWS_WORK)/model_$*.lib)" = 'library (mezdra_$*) {' \
 	  || { echo "views: $(VIEWS_WORK)/model_$*.lib does not start the library mezdra_$*"; exit 1; }
-	{ echo '/* $(call views_generated,the final layout) */'; cat $(VIEWS_WORK)/model_$*.lib; } >$@.new
+	$(VIEWS_PYTHON) $(VIEWS_SOURCE)/sort_liberty.py $(VIEWS_WORK)/model_$*.lib $(VIEWS_WORK)/model_$*.sorted.lib
+	{ echo '/* $(call views_generated,the final layout) */'; cat $(VIEWS_WORK)/model_$*.sorted.lib; } >$@.new
 	mv $@.new $@
 
 # CONSTRAINTS
