@@ -58,3 +58,13 @@ figures are marked as such. Area is the placed standard-cell area.
      - 0
      - 0.44
      - r04_closure_signoff.rst
+   * - r05
+     - b9c5103
+     - clean checkout to filled GDS, release sign-off: SIGNOFF PASS
+     - 0.277 (sign-off, same layout as r04)
+     - 0
+     - 0.055 (sign-off)
+     - 0
+     - 0
+     - 0.44
+     - r05_release.rst
