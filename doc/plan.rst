@@ -114,7 +114,8 @@ Frames are counted from 0 in a scan, and I[k] is a pixel's sample in frame k. At
 frame k the lane reads the stored samples I[k-4] to I[k-1] and forms
 
 * N = 2 (I[k-3] - I[k-1]) and D = 2 I[k-2] - I[k-4] - I[k], both 12-bit signed;
-* M = max(|N|, |D|) + floor(min(|N|, |D|) / 2), 12-bit unsigned, at most 3,069.
+* M = max(abs(N), abs(D)) + floor(min(abs(N), abs(D)) / 2), 12-bit unsigned, at most
+  3,069.
 
 M belongs to frame c = k - 2, the centre of the five samples. Frames 0 to 3 only store
 samples. Frame 0 writes the whole 128-bit word: its sample, zero in every other
@@ -176,8 +177,8 @@ Validity of the peak
 
 Parabolic fit
    num = Mb - Mf and den = 2 (Mb - 2 Ma + Mf). The fraction in units of 1/256 frame is
-   d8 = s floor(256 |num| / |den|), with s = -1 when num and den have opposite signs
-   and +1 otherwise. For a valid pixel |d8| <= 128.
+   d8 = s floor(256 abs(num) / abs(den)), with s = -1 when num and den have opposite
+   signs and +1 otherwise. For a valid pixel abs(d8) <= 128.
 
 Phase
    A 12-step CORDIC in vectoring mode takes the angle of (x, y) = (D, N). Angles are
@@ -207,8 +208,8 @@ Window correction
    in the window (1 to 5, the pixel's own included) sorted in ascending order, the
    median is the middle one for odd n. For even n it is whichever of the two middle
    heights is nearer to the pixel's own height, the lower one on a tie. The
-   difference is diff = median - h8. If |diff| > 512 (two frames), the height is moved
-   by 1,024 k with k = sign(diff) floor((|diff| + 512) / 1,024), so halves round away
+   difference is diff = median - h8. If abs(diff) > 512 (two frames), the height is moved
+   by 1,024 k with k = sign(diff) floor((abs(diff) + 512) / 1,024), so halves round away
    from zero. This changes the fringe order and nothing else. A result below 0 or
    above 0xFFFFE is sent as 0xFFFFF.
 

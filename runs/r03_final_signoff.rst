@@ -1,5 +1,5 @@
 r03: own clock trunks, post-route repair, fill, and a passing sign-off
-=====================================================================
+======================================================================
 
 The flow of commit 66e3658 rebuilt the layout from the floorplan, and
 ``make signoff`` (SIGNOFF_RECORD=1) ran the signoff command and the project's
