@@ -568,8 +568,10 @@ Known limits and open items
   other corners the pin window binds.
 * The parasitics come from the flow's nominal rules, scaled by 1.12 and 0.88 for the
   corners (r04).
-* The kit's extra DRC rules, which sign-off leaves out at this size, were run once on
-  the release GDS. Their result is in the release notes.
+* The kit's extra DRC rules, which sign-off leaves out at this size, are undecided.
+  Their runset had not finished after three hours on the release GDS. The main
+  tables of the same run found only recommended pad-exit markers (Pad.fR) at the
+  kit's bond pads (release notes).
 * One bench mutant survives: a CORDIC decision at N = 0 can only affect pixels that
   are sent as invalid, which is argued and not proven. A scan_clk cut from the camera
   domain (a survivor of an earlier draw) only shows in shift, and the scan flush

@@ -71,10 +71,15 @@ such field.
 Open items
 ----------
 
-signoff/pending is empty. These stand, each described where named:
+The release run passed with signoff/pending empty. The extra DRC run came after it,
+and its undecided result now stands in signoff/pending as a row of the project's own
+(extra_drc_rules). These stand, each described where named:
 
-* The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, were run
-  once on the release GDS (runs/r05_release.rst), with the result given there.
+* The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, are not
+  decided. The kit's script was run once on the release layout: its main tables found
+  only 1,430 markers of recommended Pad.fR rules at the kit's bond pads, which stand,
+  and its extra-rules runset had not finished after three hours and was stopped
+  (runs/r05_release.rst).
 * One mutant survives the bench (tb/README.rst), and a shift-only path that no bench
   run covers is covered by the scan flush instead.
 * The hgt_clk divider offset is held to its window at the slow corner only; the pin

@@ -263,8 +263,8 @@ routing ended with no violation.
 Not run or not judged
 ---------------------
 
-* The kit's extra DRC rules, which sign-off leaves out at this size; they were run
-  on the same GDS afterwards (r05).
+* The kit's extra DRC rules, which sign-off leaves out at this size; their run on the
+  same GDS is in r05.
 * The hgt_clk divider offset is judged at the slow corner only, as the plan states;
   the pin window, which sign-off checks at every corner, binds elsewhere.
 * Parasitics come from the flow's nominal rules scaled by 1.12 and 0.88 for the
