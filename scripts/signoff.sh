@@ -49,6 +49,7 @@ step scan-flush make --no-print-directory scan-flush SCAN_CHAINS="$reports/scan_
 step clock-tree make --no-print-directory clock-tree LAYOUT_RESULTS="$results" LAYOUT_SIGNOFF_SPEF=build/signoff/views/parasitics
 step tm2-spacing make --no-print-directory tm2-spacing LAYOUT_RESULTS="$results"
 step outline make --no-print-directory outline LAYOUT_RESULTS="$results"
+step extra-drc make --no-print-directory extra-drc
 
 # PROVENANCE
 # The record names the commit that the flow started from, and says so when the
