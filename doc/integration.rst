@@ -568,10 +568,13 @@ Known limits and open items
   other corners the pin window binds.
 * The parasitics come from the flow's nominal rules, scaled by 1.12 and 0.88 for the
   corners (r04).
-* The kit's extra DRC rules, which sign-off leaves out at this size, are undecided.
-  Their runset had not finished after three hours on the release GDS. The main
-  tables of the same run found only recommended pad-exit markers (Pad.fR) at the
-  kit's bond pads (release notes).
+* The kit's extra DRC rules, which sign-off leaves out at this size, ran on the
+  release GDS in 16 tiles. Their markers lie only in the kit's cells: TopVia2 under
+  each bond pad's opening, the pad opening 8.14 um from the I/O cell's Activ (both
+  recommended rules) and Via1 end-caps in the SRAM's row decoders. The main tables
+  found only recommended pad-exit markers (Pad.fR) at the bond pads. A package house
+  that applies the recommended pad rules will see these markers at every pad. The
+  tiled run is not shown to equal a whole-die run (release notes).
 * One bench mutant survives: a CORDIC decision at N = 0 can only affect pixels that
   are sent as invalid, which is argued and not proven. A scan_clk cut from the camera
   domain (a survivor of an earlier draw) only shows in shift, and the scan flush

@@ -71,15 +71,22 @@ such field.
 Open items
 ----------
 
-The release run passed with signoff/pending empty. The extra DRC run came after it,
-and its undecided result now stands in signoff/pending as a row of the project's own
-(extra_drc_rules). These stand, each described where named:
+The release run passed with signoff/pending empty. The kit's extra DRC rules, which
+sign-off leaves out above 10,000 cells, ran after it on the same layout:
 
-* The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, are not
-  decided. The kit's script was run once on the release layout: its main tables found
-  only 1,430 markers of recommended Pad.fR rules at the kit's bond pads, which stand,
-  and its extra-rules runset had not finished after three hours and was stopped
-  (runs/r05_release.rst).
+* The kit's run_drc.py ran once on the release layout. Its main tables found only
+  1,430 markers of recommended Pad.fR rules at the kit's bond pads, which stand
+  (runs/r05_release.rst). Its extra-rules runset had not finished after three hours
+  and was stopped.
+* The extra-rules runset then ran in 16 tiles (``make extra-drc``, run r06). Its
+  markers lie only inside the kit's cells: TopVia2 under every bond pad's opening and
+  the pad opening 8.14 um from the I/O cell's Activ (recommended rules), and Via1
+  end-caps in the SRAM's row decoders. They stand with their reasons. The tiled result
+  is not shown to equal a whole-die run, which did not finish
+  (runs/r06_extra_drc.rst).
+
+These stand, each described where named:
+
 * One mutant survives the bench (tb/README.rst), and a shift-only path that no bench
   run covers is covered by the scan flush instead.
 * The hgt_clk divider offset is held to its window at the slow corner only; the pin

@@ -68,3 +68,13 @@ figures are marked as such. Area is the placed standard-cell area.
      - 0
      - 0.44
      - r05_release.rst
+   * - r06
+     - 4356d3f
+     - the kit's extra DRC rules on the r05 GDS, in 16 tiles
+     - not run (same layout as r04)
+     - not run
+     - not run
+     - not run
+     - extra rules: markers only inside the kit's cells, listed as standing
+     - 0.44
+     - r06_extra_drc.rst

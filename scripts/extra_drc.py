@@ -2,6 +2,7 @@
 import argparse
 import concurrent.futures
 import csv
+import hashlib
 import os
 import pathlib
 import subprocess
@@ -32,6 +33,7 @@ def parse_arguments():
     parser.add_argument("--jobs", type=int, default=12)
     parser.add_argument("--timeout", type=float, default=4 * 3600.0, help="seconds per tile")
     parser.add_argument("--stand", help="CSV of markers that stand: rule, cell, markers, reason")
+    parser.add_argument("--reuse", action="store_true", help="keep finished tiles of the same input")
     return parser.parse_args()
 
 
@@ -60,6 +62,21 @@ def write_clips(layout, top_index, tiles, halo, out):
         if index != top_index:
             layout.prune_cell(index, -1)
     return paths
+
+
+def finished(out, name):
+    log = out / f"{name}.log"
+    return (out / f"{name}.lyrdb").is_file() and log.is_file() and DONE in log.read_text(errors="replace")
+
+
+def stamp(gds, deck, columns, rows):
+    digest = hashlib.sha256()
+    for path in (gds, deck):
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+    digest.update(f"{columns} {rows} {HALO_UM}".encode())
+    return digest.hexdigest()
 
 
 def run_tile(deck, name, clip, out, timeout):
@@ -91,7 +108,7 @@ def geometry(value):
     return None
 
 
-def placements(layout, name, variant):
+def placements(layout, name):
     """Placements of a cell in the top cell, in micrometres."""
     cell = layout.cell(name)
     if cell is None:
@@ -105,16 +122,18 @@ def placements(layout, name, variant):
     while not walk.at_end():
         if walk.inst_cell().cell_index() == cell.cell_index():
             placement = walk.trans() * walk.current_inst_element().specific_cplx_trans()
-            # A variant holds the markers of one orientation only.
-            if not variant or placement.s_trans().to_s().split()[0] == variant:
-                found.append(to_microns * placement * to_microns.inverted())
+            found.append(to_microns * placement * to_microns.inverted())
         walk.next()
     return found
 
 
 def markers(report, clip, core):
     # In deep mode a marker is reported once in the cell where it lies, so it
-    # is repeated at each placement of that cell in the tile.
+    # is repeated at each placement of that cell in the tile. A cell that the
+    # deck split into orientation variants names one placement of a group of
+    # orientations, so every variant's markers go to every placement and the
+    # count below takes each position once. That can add a marker, never lose
+    # one.
     layout = kdb.Layout()
     layout.read(str(clip))
     database = rdb.ReportDatabase("")
@@ -130,14 +149,13 @@ def markers(report, clip, core):
         box = kdb.DBox()
         for each in boxes:
             box += each
-        cell = database.cell_by_id(item.cell_id())
-        key = (cell.name(), cell.variant())
-        if key not in cached:
-            cached[key] = placements(layout, *key)
+        cell = database.cell_by_id(item.cell_id()).name()
+        if cell not in cached:
+            cached[cell] = placements(layout, cell)
 
         # Clipping renames a cut cell with a suffix
-        name = cell.name().split("$")[0]
-        found += [(category, name, placement * box) for placement in cached[key]]
+        name = cell.split("$")[0]
+        found += [(category, name, placement * box) for placement in cached[cell]]
     return [(category, name, box) for category, name, box in found if box.touches(core)]
 
 
@@ -171,13 +189,32 @@ def main():
     top_index = layout.cell(args.top).cell_index()
     tiles = list(tile_boxes(layout.cell(top_index).bbox().dup(), args.columns, args.rows))
     halo = int(round(HALO_UM / layout.dbu))
-    clips = write_clips(layout, top_index, tiles, halo, out)
-    print(f"extra_drc: {len(tiles)} tiles with a {HALO_UM:.0f} um halo, {args.jobs} at a time", flush=True)
 
     # Tiles
+    # A finished tile is kept only when the input, the deck and the tiling
+    # are those that it was made from.
+    key = stamp(args.gds, deck, args.columns, args.rows)
+    record = out / "stamp.txt"
+    if args.reuse and record.is_file() and record.read_text().strip() == key:
+        clips = {}
+        for name, _ in tiles:
+            clip = kdb.Layout()
+            clip.read(str(out / f"{name}.gds"))
+            clips[name] = (out / f"{name}.gds", clip.top_cell().name)
+    else:
+        record.unlink(missing_ok=True)
+        clips = write_clips(layout, top_index, tiles, halo, out)
+        for name, _ in tiles:
+            for suffix in (".lyrdb", ".log"):
+                (out / f"{name}{suffix}").unlink(missing_ok=True)
+        record.write_text(key + "\n")
+    waiting = [name for name, _ in tiles if not finished(out, name)]
+    print(f"extra_drc: {len(tiles)} tiles with a {HALO_UM:.0f} um halo, {len(tiles) - len(waiting)} kept, "
+          f"{args.jobs} at a time", flush=True)
+
     failures = []
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        runs = [pool.submit(run_tile, deck, name, clips[name], out, args.timeout) for name, _ in tiles]
+        runs = [pool.submit(run_tile, deck, name, clips[name], out, args.timeout) for name in waiting]
         for run in concurrent.futures.as_completed(runs):
             name, failure, seconds = run.result()
             print(f"extra_drc: {name} {'failed: ' + failure if failure else 'done'} in {seconds:.0f} s", flush=True)

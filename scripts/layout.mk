@@ -90,8 +90,15 @@ EXTRA_DRC_OUT ?= $(LAYOUT_OUT)/extra_drc
 EXTRA_DRC_JOBS ?= 12
 extra_drc = $(LAYOUT_PYTHON) $(LAYOUT_SOURCE)/extra_drc.py
 
+# EXTRA_DRC_REUSE=1 keeps the tiles of an earlier run on the same GDS, so
+# that a change of the standing list needs no new run of the deck.
+EXTRA_DRC_REUSE ?= 0
+ifeq ($(EXTRA_DRC_REUSE),1)
+extra_drc_reuse = --reuse
+endif
+
 extra-drc:
-	rm -rf $(EXTRA_DRC_OUT)
+	rm -rf $(EXTRA_DRC_OUT)/case
 	mkdir -p $(EXTRA_DRC_OUT)/case
 	$(LAYOUT_PYTHON) $(LAYOUT_ROOT)/tests/cases/extra_drc_bad.py $(EXTRA_DRC_OUT)/case/plate.gds
 	$(extra_drc) $(EXTRA_DRC_OUT)/case/plate.gds --top plate --out $(EXTRA_DRC_OUT)/case --columns 2 --rows 1 --jobs 2 \
@@ -100,5 +107,5 @@ extra-drc:
 	    && grep -qx 'extra_drc: Slt.c.M1 1 in plate (new)' $(EXTRA_DRC_OUT)/case.txt \
 	  || { echo "extra-drc: the plate did not fail as expected"; exit 1; }
 	$(extra_drc) $(EXTRA_DRC_GDS) --top mezdra --out $(EXTRA_DRC_OUT)/mezdra --jobs $(EXTRA_DRC_JOBS) \
-	  --stand $(LAYOUT_SOURCE)/extra_drc_stand.csv \
+	  --stand $(LAYOUT_SOURCE)/extra_drc_stand.csv $(extra_drc_reuse) \
 	  >$(EXTRA_DRC_OUT)/mezdra.txt 2>&1; status=$$?; grep -v '^Warning' $(EXTRA_DRC_OUT)/mezdra.txt; exit $$status
