@@ -66,6 +66,10 @@ Result
 The 16 tiles took 85 minutes at 12 jobs, the longest (a centre tile) 83 minutes and
 the corner tiles 15 to 19. Mapping and judging the markers took 3 minutes.
 
+A fresh ``make extra-drc`` of commit 37bb923, with no tile kept, then ran in 85
+minutes in its own folder and printed the same five lines, ending in
+``0 groups not as listed, 0 tiles failed``, with exit status 0.
+
 .. list-table::
    :header-rows: 1
 
