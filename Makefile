@@ -10,7 +10,6 @@ include tests/tests.mk
 include scripts/layout.mk
 include scripts/views.mk
 include scripts/fill.mk
-include eco/withdraw/eco.mk
 
 FLOW_REPORTS ?= $(FLOW_WORK)/reports/ihp-sg13g2/mezdra/base
 
@@ -53,16 +52,15 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# The signoff command and the project's own scripts on the layouts of release
-# 1.0 and of the withdraw ECO (release 1.1). The checkout's commit and changes
-# are taken before the flow starts, for the run's record. The views are built
-# first, since sign-off compares them with the committed ones.
+# The signoff command and the project's own scripts on the layout. The
+# checkout's commit and changes are taken before the flow starts, for the
+# run's record. The views are built first, since sign-off compares them with
+# the committed ones.
 signoff:
 	mkdir -p build/signoff
 	scripts/provenance.sh >build/signoff/provenance.txt
 	$(MAKE) --no-print-directory final fill
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory eco eco-views
 	SIGNOFF_FLOW=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
 
 clean:

@@ -67,14 +67,14 @@
       "+test=quarter",
       "+test=window",
       "+test=config",
-      "+test=second_dimmer",
       "+test=cam_reset",
       "+test=core_reset",
       "+test=fifo_rate",
       "+test=reset_sweep",
       "+test=output_reset",
       "+test=first_access",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=withdraw"
     ]
   },
   "spec": "doc/plan.rst",

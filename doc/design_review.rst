@@ -236,3 +236,38 @@ frozen table. The plan was fixed as stated before the edit was made.
      - The spares and their tie nets carry dont_touch, which an edit that connects them must lift, and a mark that stays off leaves the remaining spares open to repair in a later round.
      - Fixed. The edit lifts the mark from the five spares and two tie nets that it uses and sets it again after the edit.
      - the ECO stage's edit; the clock-wiring step checks that all 530 marked spares and 159 tie nets of 1.0 are still marked
+
+Review of the release 2.0 plan
+------------------------------
+
+These cases come from a reading of the release 2.0 plan (plan, section "Release 2.0:
+the next base layout") against the kit's SRAM and pad timing, the clock-tree stage,
+the sign-off order and the scan stitching. The plan was fixed as stated before the
+new layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - failing case
+     - fix and result
+     - covered by
+   * - Y1
+     - A first draft balanced the SRAM clock pins into the register window to bring every sink of core_clk within 0.6 ns. The kit gives the SRAM an input hold of 0.85 to 1.03 ns on A_DIN and 0.67 to 0.85 ns on the address pins at slow (0.25 to 0.40 ns at fast), against a register clock-to-Q near 0.5 ns. Without the lead about 350 write-port pins miss hold by roughly 0.4 ns at slow in every mode, as r01 already showed with ideal clocks.
+     - Fixed. The lead stays, derived from the read path and the SRAM input hold. The clock-tree report gives each SRAM's input hold slack and read slack beside its lead.
+     - make clock-tree; sign-off slack at slow and fast in every mode
+   * - Y2
+     - The tap step read sign-off's extraction, which exists only after fill and the final GDS, while the extra-rules run was to start as soon as a filled GDS existed. A tap swap after that start changes the base layers, so the four-hour run would check a layout that is never handed off.
+     - Fixed. The tap is closed on the routed database with the flow's own extraction, before the final stage. The extra rules start on the final filled GDS only.
+     - the tap step's report; sign-off's extra rules on the 2.0 GDS
+   * - Y3
+     - The plan said that the test team reuses the test program. Chains are stitched from placement, and synthesis keeps other members of merged register groups, so every chain's length and bit order change, and 1.x patterns fail at the first unload.
+     - Fixed. The pin map, tester protocol and timing sets carry over. The chain list is regenerated from the 2.0 netlist and handed off with it, checked by the scan flush.
+     - make scan-flush on the 2.0 netlist; integration notes
+
+Restitching the transmitter's scan registers would not raise the 0.080 ns hold
+minimum at fast, which comes from the 0.26 ns clock offset to lane 1 and the hold
+repair margin, not from the length of the hop, so the restitch was taken out of the
+plan. The height-window arithmetic, the read path with the lead kept, the withdraw
+term against 1.1's gates and the outline were read and found sound.

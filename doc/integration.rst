@@ -16,16 +16,14 @@ the model figures from ``make views`` on the same layout.
 Deliverables
 ------------
 
-Two releases are built from this repository. Release 1.0 is the layout of the flow,
-and release 1.1 is the same layout with the withdraw command added by a metal-only
-change (see Motion controller below). ``make views`` writes every view of release
-1.0 into build/views and ``make eco-views`` those of release 1.1 into
-build/eco/withdraw/views. The small views (LEF, Liberty models and the three mode
-SDCs) are also kept in views/ for release 1.0 and in views/withdraw/ for release 1.1,
-and the pad list, which both share, in doc/pads.rst. Sign-off compares those committed files
-with a fresh build of the same layout. A README written next to the views names the
-layout they come from. The SHA-256 sums of the GDS, netlist and SPEF of the release
-are in the release notes.
+This repository builds release 2.0, a new base layout with the function of release
+1.1 (1.0 with the withdraw command, see Motion controller below). Releases 1.0 and
+1.1 are built by commit c965d02, and the release notes keep their records.
+``make views`` writes every view into build/views. The small views (LEF, Liberty
+models and the three mode SDCs) are also kept in views/, and the pad list in
+doc/pads.rst. Sign-off compares those committed files with a fresh build of the same
+layout. A README written next to the views names the layout they come from. The
+SHA-256 sums of the GDS, netlist and SPEF of the release are in the release notes.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +40,9 @@ are in the release notes.
    * - netlist
      - ``mezdra.v``
      - final netlist with the stitched scan chains
+   * - scan chains
+     - ``mezdra_scan_chains.txt``
+     - every chain of ``mezdra.v`` in shift order, one register or lockup latch a line
    * - timing model
      - ``mezdra_<corner>.lib``
      - func mode, one file per corner
@@ -347,9 +348,10 @@ cancels the queued scan, and one that follows word 0 finds the scan already runn
 and changes nothing. Release 1.0 ignores a write of 0 to CONTROL, so a controller
 that must work with both releases can only stop a queued scan with core_rst_n.
 
-Release 1.1 has the pins, pad order, outline, placement, clock tree and port timing
-of release 1.0. Its timing models and SPEF are written from its own layout and differ
-from 1.0's only around the changed nets.
+Release 2.0 has the pins, pad order, pad cells, bond pads and outline of releases
+1.0 and 1.1, so the pad list and the bond plan carry over. Its placement, clock tree,
+timing models and SPEF are its own. The pin map, the tester protocol and the timing
+sets carry over to test, while the scan chains are stitched anew (see Test).
 
 Modes and constraints
 ---------------------
@@ -434,6 +436,14 @@ every register of the camera domain. Chains 1 to 7 share the core domain in equa
 parts, cut from one serpentine over the die, so no chain crosses clocks. The clock
 controllers' own registers are not in a chain.
 
+The chains are stitched from placement, and synthesis keeps one register of each
+group of equal registers, not always the same one. The chain list therefore belongs
+to one netlist: release 2.0's chains have the lengths of 1.0's, but 3,864 of their
+3,960 positions hold another register than in 1.0, and patterns for release 1.x fail
+at the first unload. The chain list ``mezdra_scan_chains.txt`` is handed off with
+``mezdra.v``, and patterns must be generated from that pair. The pin map, the tester
+protocol below and the timing sets are unchanged.
+
 .. list-table::
    :header-rows: 1
 
@@ -442,28 +452,28 @@ controllers' own registers are not in a chain.
      - registers
    * - 0
      - cam_clk
-     - 439 (r04)
+     - 439 (r10)
    * - 1
      - core_clk
-     - 503 (r04)
+     - 503 (r10)
    * - 2
      - core_clk
-     - 503 (r04)
+     - 503 (r10)
    * - 3
      - core_clk
-     - 504 (r04)
+     - 504 (r10)
    * - 4
      - core_clk
-     - 503 (r04)
+     - 503 (r10)
    * - 5
      - core_clk
-     - 503 (r04)
+     - 503 (r10)
    * - 6
      - core_clk
-     - 503 (r04)
+     - 503 (r10)
    * - 7
      - core_clk
-     - 502 (r04)
+     - 502 (r10)
 
 The chain order follows these rules:
 

@@ -354,6 +354,16 @@ within 0.15 ns. The offset follows the falling-edge lag of the core_clk input pa
 (see Clock trees), which is largest at the slow corner, so at the other corners the
 offset is reported and the pin window binds.
 
+The clock-tree stage sets the tap from placement estimates, which left release 1.0
+with 0.277 ns of setup at fast against 0.055 ns of hold at slow. The tap is therefore
+set again on the routed layout, before the final stage. The tap step extracts the
+layout with the flow's rules and times the height bus against both edges of hgt_clk,
+one corner a session. It tries every choice of buffer or delay cell for each of the
+tap's delay cells and takes the choice whose worse side is largest. The swapped cells
+are legalized with every other cell held, and their nets are routed again. The step
+repeats until the setup and hold sides are within 0.05 ns of each other, for at most
+three rounds, and fails otherwise. The divider offset stays within its 0.15 ns band.
+
 Clock trees
 -----------
 
@@ -653,51 +663,41 @@ marked so that repair neither buffers nor removes them. The flop is left unmarke
 because the tree builder stops at a register that it may not touch. The r04 count is
 given in its run record.
 
-Release 1.1: withdraw command
------------------------------
+Releases 1.1 and 2.0
+--------------------
 
-Release 1.1 adds the withdraw command of the interface note (a write of 0 to
-CONTROL) as a metal-only change of release 1.0. The base layers of 1.0 are fixed, so
-no cell is added, removed, resized or moved, the fill on the base layers stays, and
-the power grid and the clock tree keep their wiring. rtl/, tb/, model/, the
-constraints and the flow that build 1.0 stay as released, and make still rebuilds
-the 1.0 database from them. The change lives in eco/withdraw as patches to the RTL,
-the testbench and the model, which make applies to copies under build/, and as the
-scripts of one flow stage on the routed 1.0 database.
+Release 1.1 added the withdraw command of the interface note (a write of 0 to
+CONTROL) as a metal-only change on release 1.0's routed database. Only
+start_held's next state changes: a withdraw clears it after the begin and start
+terms, and scan_active follows through its idle term. Five spare gates of one
+cluster made the change, with 12 nets rerouted, and sign-off held every cell, the
+base layers and the clock tree to 1.0. Both releases are built by commit c965d02,
+whose make signoff rebuilds them, and the records are runs r07 and r08.
 
-In the RTL only start_held's next state changes: a withdraw clears it, after the
-begin and start terms. scan_active's next state reads start_held's next state only
-through its idle term, so scan_active follows without a change of its own. A plain
-clear of scan_active would also stop the lane clocks in the middle of a scan. The
-configuration write stalls the read for one cycle, so a withdraw never meets the
-start of a scan in one cycle, and while a CONTROL write is applied the new next state
-is
+Release 2.0 redraws every layer. It keeps the function of 1.1, the pinout and the
+outline, so the package team keeps the pad list and the bond plan, and the test team
+keeps the pin map, the tester protocol and the timing sets. The rest of this plan
+describes 2.0.
 
-  start_held_next' = start_held_next AND NOT (control_write AND start_write_n)
-
-where control_write is the strobe, not-held and address terms of the start decode
-ANDed, and start_write_n is the decode's existing output. This takes five gates of
-one spare cluster (NAND2, NOR2, two inverters and an AOI21), all inputs are existing
-nets of the start decode, and cfg_value[0], which has many loads, is left alone.
-
-The stage works in four steps:
-
-* The changed registers are found by comparing the patched RTL with 1.0's, module by
-  module, with a SAT proof of each register's next state. The edit script then finds
-  each changed register's flops in the 1.0 netlist and checks that the net it
-  rewires is in their input cones and feeds nothing else.
-* The edit connects the spares of the nearest cluster that holds the gates. The
-  spares and their tie nets carry dont_touch, which comes off the used ones for the
-  edit and goes back on after it.
-* Only the changed nets are routed. The router moves neighbouring wires and clock
-  trunks whatever their wire type, so the routing runs in a scratch session read
-  from the edited DEF, with every other net turned into special wiring of the same
-  shapes, patches included. The new wiring is then copied into the edited database,
-  where every other net keeps 1.0's wiring as it was.
-* The usual final report and GDS follow, then the density fill. Every clock net's
-  wiring is compared with 1.0's step by step.
-
-Sign-off holds the result to 1.0 by a frozen table (ports, placement, base layers,
-pins, pin order, outline and clock tree) and by goals of zero added, removed,
-resized and moved cells. The equivalence check compares the ECO netlist with the
-patched RTL's synthesis, so any register that the edit misses fails there.
+* Function. rtl/ is 1.0's with the withdraw change and nothing else. The bench keeps
+  every run and check of 1.1 within its twelve runs: the second_dimmer case follows
+  the quarter case in one run, so the gate-level runs cover withdraw and
+  second_dimmer on both netlists.
+* Pinout and outline. Pad order, pad cells, bond pads, the die (2,414 x 3,621 um) and
+  the SRAM placement are those of 1.0, and doc/pads.rst and the LEF's pins are
+  unchanged.
+* SRAM clock lead. The SRAM clock pins keep their lead of about 0.6 to 0.8 ns on
+  their capture registers. It pays for the read path (clock to B_DOUT 7.6 ns at
+  slow) and for the SRAM input hold, which the kit gives as 0.85 to 1.03 ns at slow
+  on A_DIN and 0.67 to 0.85 ns on the address pins, against a register clock-to-Q
+  near 0.5 ns. The clock-tree report gives each SRAM's input hold slack and read
+  slack beside its lead.
+* Height window. The divider tap is set on the routed layout, as described under
+  Timing budgets. The tap step runs ahead of the final stage.
+* Spares. 53 clusters of the same mix as in 1.0, at the new placement.
+* Scan. The chains are stitched again from the new placement, so the chain list is
+  regenerated with the netlist and handed off with it, and the scan flush checks
+  the pair.
+* Extra rules. Sign-off runs the kit's extra rules (signoff/mezdra_extra_rules.toml,
+  --only drc, about four hours) on the final filled GDS, once the tap step has
+  converged.

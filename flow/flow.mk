@@ -33,6 +33,7 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl pdn.tcl pad_feeds.t
 PLACE_INPUTS = $(addprefix $(FLOW_SOURCE)/,scan_common.tcl scan_stitch.tcl spare_cells.tcl supplies.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_SOURCE)/,clock_tree.tcl clock_pins.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix $(FLOW_SOURCE)/,pre_global_route.tcl global_route.tcl post_route.tcl)
+TAP_INPUTS = $(addprefix $(FLOW_SOURCE)/,height_tap.sh height_tap.tcl height_tap_apply.tcl)
 FINAL_INPUTS = $(addprefix $(FLOW_SOURCE)/,place_report.tcl clock_report.tcl clock_wires.tcl clock_pins.tcl)
 
 $(FLOW_STAMPS)/synth.hash: FORCE
@@ -58,6 +59,11 @@ $(FLOW_STAMPS)/cts.hash: FORCE
 $(FLOW_STAMPS)/route.hash: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(ROUTE_INPUTS) | sed 's| .*/| |'; $(call config_part,ROUTE,FINISH); } >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/tap.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TAP_INPUTS) | sed 's| .*/| |' >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/final.hash: FORCE
@@ -101,6 +107,7 @@ clock_report = for corner in slow fast; do \
 CTS_LINES = ^(clock|sram|height|Clock (delay|pins)|Worst slack|tns|Design area)|RSZ-00(32|40|51|62|64)
 GRT_LINES = ^(Worst slack|tns|Design area)|GRT-0(096|101|103|115)|[Oo]verflow|ANT-|[Aa]ntenna
 ROUTE_LINES = DRT-0199|[Vv]iolations|[Aa]ntenna|ANT-|Elapsed
+TAP_LINES = ^tap|[Vv]iolations|ANT-
 FINAL_LINES = ^(clock|sram|height|Worst slack|tns|Design area)|PSM-00(40|69)
 key_lines = grep -hE '$(2)' $(addprefix $(FLOW_WORK)/logs/ihp-sg13g2/mezdra/base/,$(1)) \
   >$(FLOW_WORK)/mezdra_$(3).txt
@@ -120,12 +127,22 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/cts.done
 	$(call key_lines,5_1_grt.log grt_report.log,$(GRT_LINES),grt)
 	touch $@
 
+# The router's own database is kept, so that the tap step can start again
+# from it.
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
 	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
 	$(call key_lines,5_2_route.log,$(ROUTE_LINES),route)
 	touch $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+# The height window is set on the routed layout, with its own extraction,
+# before fill and the final reports. The step writes 5_2_route.odb again.
+$(FLOW_STAMPS)/tap.done: $(FLOW_STAMPS)/tap.hash $(FLOW_STAMPS)/route.done
+	$(FLOW_SOURCE)/height_tap.sh $(abspath $(FLOW_RESULTS)) $(ORFS)
+	$(call key_lines,5_4_tap_*.log,$(TAP_LINES),tap)
+	touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/tap.done
 	$(ORFS) clean_finish
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
@@ -135,7 +152,7 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 	$(call key_lines,6_report.log final_report.log 6_final_clock_slow.log 6_final_clock_fast.log,$(FINAL_LINES),final)
 	touch $@
 
-.PHONY: synth floorplan place place-report cts grt route final flow-clean FORCE
+.PHONY: synth floorplan place place-report cts grt route tap final flow-clean FORCE
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
@@ -143,6 +160,7 @@ place-report: $(FLOW_STAMPS)/place_report.done
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
+tap: $(FLOW_STAMPS)/tap.done
 final: $(FLOW_STAMPS)/final.done
 
 flow-clean:

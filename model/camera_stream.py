@@ -38,10 +38,13 @@ class CameraStream:
             raise ValueError("line must start after a rising edge")
         if len(samples) != 2 * WORDS:
             raise ValueError("line must hold 2048 pixels")
-        for j in range(WORDS):
-            self.word((3 << 20) | (samples[2 * j + 1] << 10) | samples[2 * j])
+        self.pixel_words(samples, 0, WORDS)
         self.idle(blank)
         self.lines += 1
+
+    def pixel_words(self, samples, first, last):
+        for j in range(first, last):
+            self.word((3 << 20) | (samples[2 * j + 1] << 10) | samples[2 * j])
 
     def scan(self, lines, blank=BLANK):
         for samples in lines:

@@ -121,6 +121,52 @@ def check_surfaces(tally):
     check_surface(tally, "flat 102.0 frames, w 6, noise 2 LSB", [Pixel(102.0, width=6.0, noise=2.0, **bright) for _ in range(model.PIXELS)], 112, NOISY_BOUND, seed=13)
 
 
+# SCAN SEQUENCE
+
+def count_scans(steps, lines):
+    stream = CameraStream()
+    stream.packet([(model.FRAMES, 8)])
+    for step in steps:
+        if step == "line":
+            stream.line(lines[stream.lines % len(lines)])
+        elif step == "reset":
+            stream.reset(core=False)
+        elif step == "wait":
+            stream.wait()
+        elif step == "ahead":
+            stream.packet([(model.CONTROL, 0)], blank=0)
+        else:
+            stream.packet([(model.CONTROL, value) for value in step])
+    stream.wait()
+    stream.end()
+    return len(model.Mezdra().run(stream.entries))
+
+
+def check_sequence(tally):
+    lines = scan_lines(ramp(3.5, 0.0003, width=3.0), 8, seed=21)
+    start = (1,)
+    withdraw = (0,)
+    scan = ["line"] * 8
+    rows = [
+        ("start while idle", [start] + scan, 1),
+        ("withdraw while idle with a start held", [start, "wait", withdraw] + scan, 0),
+        ("withdraw during a scan with a start held",
+         [start] + scan[:3] + [start] + scan[3:5] + [withdraw] + scan[5:] + scan * 2, 1),
+        ("withdraw during a readout with a start held", [start] + scan[:2] + [start] + scan[2:] + ["line", withdraw] + scan * 2, 1),
+        ("withdraw with nothing held", [withdraw, "wait", start] + scan, 1),
+        ("start and withdraw in one packet", [(1, 0)] + scan, 0),
+        ("withdraw and start in one packet", [(0, 1)] + scan, 1),
+        ("withdraw one word ahead of word 0", [start, "ahead"] + scan, 0),
+        ("withdraw once word 0 has started the scan", [start, "line", withdraw] + scan[1:], 1),
+        ("bits 15:1 of a withdraw ignored", [start, (0xFFFE,)] + scan, 0),
+        ("camera reset keeps a held start", [start, "reset"] + scan, 1),
+        ("withdraw, then camera reset", [start, withdraw, "reset"] + scan, 0),
+    ]
+    for name, steps, scans in rows:
+        got = count_scans(steps, lines)
+        tally.check(f"scan sequence: {name}", got == scans, f"{got} scans, expected {scans}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bad-phase", action="store_true", help="use psi = (c + q) mod 4 to show that the checks fail")
@@ -132,6 +178,7 @@ def main():
     try:
         check_arithmetic(tally)
         check_surfaces(tally)
+        check_sequence(tally)
     except Exception as error:
         tally.check("model run", False, repr(error))
     print(f"{tally.passed} passed, {tally.failed} failed")

@@ -262,8 +262,8 @@ class Mezdra:
     def configuration_write(self, address, value):
         self.settle()
         if address == CONTROL:
-            if value & 1:
-                self.held = True
+            # start or withdraw
+            self.held = bool(value & 1)
         elif address == FRAMES:
             if self.held and self.mode == IDLE:
                 self.ambiguous("FRAMES written between a start command and its first line")

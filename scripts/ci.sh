@@ -35,8 +35,6 @@ signoff_step() {
 mkdir -p build/ci
 step model python3 model/check_model.py
 step function signoff_step signoff/mezdra.toml build/ci/function --only lock,design,bench,mutants,coverage
-step eco-model make eco-check-model
-step eco-function signoff_step signoff/mezdra_withdraw.toml build/ci/eco_function --only lock,design,bench,mutants
 step place make place FLOW_THREADS="$threads"
 step floorplan make check-placed
 step early signoff_step signoff/mezdra.toml build/ci/early --early build/flow/results/ihp-sg13g2/mezdra/base/3_place.odb

@@ -597,6 +597,25 @@ foreach sram $srams {
     }
   }
   set captures [lsort -unique $captures]
+
+  # The SRAM's input hold and its read path, reported beside the lead that
+  # pays for them. A pin's slack is that of the worst path through it.
+  set hold_slacks {}
+  foreach pin [get_pins $name/* -filter "direction == input"] {
+    if { ![regexp {/[AB]_CLK$} [get_full_name $pin]] } {
+      lappend hold_slacks [get_property $pin slack_min]
+    }
+  }
+  set read_slacks [lmap pin [get_pins $name/B_DOUT*] { get_property $pin slack_max }]
+  set hold_slacks [lsearch -all -inline -regexp $hold_slacks {^-?[0-9.]+(e-?[0-9]+)?$}]
+  set read_slacks [lsearch -all -inline -regexp $read_slacks {^-?[0-9.]+(e-?[0-9]+)?$}]
+  if { [llength $hold_slacks] == 0 || [llength $read_slacks] == 0 } {
+    set slacks "input hold or read path not timed in $mode"
+  } else {
+    set slacks "input hold slack [ns [tcl::mathfunc::min {*}$hold_slacks]] ns,\
+      read slack [ns [tcl::mathfunc::min {*}$read_slacks]] ns"
+  }
+
   foreach domain $domains {
     set capture_values {}
     foreach capture $captures {
@@ -620,7 +639,7 @@ foreach sram $srams {
     set capture_mean [mean $capture_values]
     set sram_late [tcl::mathfunc::max {*}$sram_values]
     result sram/$name [expr { $sram_late <= $capture_mean }] \
-      "lane $lane, clock pins [ns $sram_late] ns, capture mean [ns $capture_mean] ns over [llength $capture_values] registers, margin [ns [expr { $capture_mean - $sram_late }]]"
+      "lane $lane, clock pins [ns $sram_late] ns, capture mean [ns $capture_mean] ns over [llength $capture_values] registers, margin [ns [expr { $capture_mean - $sram_late }]], $slacks"
   }
 }
 

@@ -1,17 +1,13 @@
 #!/usr/bin/env bash
-# Full sign-off of release 1.0 and of the withdraw ECO: the signoff command on
-# each configuration, then the project's own simulations and layout scripts on
-# each layout. Every step runs; the exit status is non-zero if any failed.
+# Full sign-off: the signoff command, then the project's own simulations and
+# layout scripts on the same layout. Every step runs; the exit status is
+# non-zero if any failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow=${SIGNOFF_FLOW:-build/flow}
-eco_flow=${SIGNOFF_ECO_FLOW:-build/eco/withdraw/flow}
 cores=${SIGNOFF_CORES:-8}
-eco_cores=${SIGNOFF_ECO_CORES:-6}
 results=$flow/results/ihp-sg13g2/mezdra/base
-reports=$flow/reports/ihp-sg13g2/mezdra/base
-eco_results=$eco_flow/results/ihp-sg13g2/mezdra/base
 passed=0
 failed=0
 failures=()
@@ -51,7 +47,7 @@ signoff_result() {
     grep -q "^SIGNOFF PASS" "build/signoff/$name.log"
 }
 
-# The rebuilt release netlist must be the one that release 1.0 lists.
+# The rebuilt netlist must be the one that the newest release lists.
 release_netlist() {
     local listed
     listed=$(grep -A1 -- '- mezdra.v$' doc/release.rst | sed -n 's/^ *- \([0-9a-f]\{64\}\)$/\1/p' | head -1)
@@ -64,45 +60,22 @@ release_netlist() {
 }
 
 # SIGNOFF COMMAND
-# Both configurations at once, on separate cores.
 mkdir -p build/signoff
-signoff_run mezdra "$flow" "$cores" &
-release_job=$!
-signoff_run mezdra_withdraw "$eco_flow" "$eco_cores" &
-eco_job=$!
-wait "$release_job"
-wait "$eco_job"
+signoff_run mezdra "$flow" "$cores"
 
-# RELEASE 1.0
-step release-signoff signoff_result mezdra
-step release-netlist release_netlist
-step release-occ make --no-print-directory occ FLOW_WORK="$flow" OCC_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
-step release-xcheck make --no-print-directory xcheck FLOW_WORK="$flow" XCHECK_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
-step release-scan-flush make --no-print-directory scan-flush SCAN_CHAINS="$reports/scan_chains.txt" \
-    SCAN_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
+step signoff signoff_result mezdra
+step netlist release_netlist
+step occ make --no-print-directory occ FLOW_WORK="$flow" OCC_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
+step xcheck make --no-print-directory xcheck FLOW_WORK="$flow" XCHECK_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
+# The flush runs on the handed-off netlist and chain list.
+step scan-flush make --no-print-directory scan-flush SCAN_CHAINS=build/views/mezdra_scan_chains.txt \
+    SCAN_NETLIST=build/views/mezdra.v TESTS_OUT=build/tests/mezdra
 # The clock-tree figures take the extraction that make views had sign-off make
 # of this very layout, which stands even where the full run stops early.
-step release-clock-tree make --no-print-directory clock-tree LAYOUT_RESULTS="$results" \
+step clock-tree make --no-print-directory clock-tree LAYOUT_RESULTS="$results" \
     LAYOUT_SIGNOFF_SPEF=build/signoff/views/parasitics LAYOUT_OUT=build/layout_checks/mezdra
-step release-tm2-spacing make --no-print-directory tm2-spacing LAYOUT_RESULTS="$results" LAYOUT_OUT=build/layout_checks/mezdra
-step release-outline make --no-print-directory outline LAYOUT_RESULTS="$results" LAYOUT_OUT=build/layout_checks/mezdra
-
-# WITHDRAW ECO
-# The chains are release 1.0's, since the ECO changes no register.
-step eco-signoff signoff_result mezdra_withdraw
-step eco-occ make --no-print-directory occ FLOW_WORK="$eco_flow" OCC_NETLIST="$eco_results/6_final.v" \
-    TESTS_RTL="$(ls build/eco/withdraw/rtl/*.sv | tr '\n' ' ')" TESTS_OUT=build/tests/mezdra_withdraw
-step eco-xcheck make --no-print-directory xcheck FLOW_WORK="$eco_flow" XCHECK_NETLIST="$eco_results/6_final.v" \
-    TESTS_RTL="$(ls build/eco/withdraw/rtl/*.sv | tr '\n' ' ')" TESTS_OUT=build/tests/mezdra_withdraw
-step eco-scan-flush make --no-print-directory scan-flush SCAN_CHAINS="$reports/scan_chains.txt" \
-    SCAN_NETLIST="$eco_results/6_final.v" TESTS_OUT=build/tests/mezdra_withdraw
-step eco-clock-wires make --no-print-directory eco-clock-wires
-step eco-clock-tree make --no-print-directory clock-tree LAYOUT_RESULTS="$eco_results" \
-    LAYOUT_SIGNOFF_SPEF=build/signoff/withdraw_views/parasitics LAYOUT_OUT=build/layout_checks/mezdra_withdraw
-step eco-tm2-spacing make --no-print-directory tm2-spacing LAYOUT_RESULTS="$eco_results" \
-    LAYOUT_OUT=build/layout_checks/mezdra_withdraw
-step eco-outline make --no-print-directory outline LAYOUT_RESULTS="$eco_results" \
-    LAYOUT_OUT=build/layout_checks/mezdra_withdraw
+step tm2-spacing make --no-print-directory tm2-spacing LAYOUT_RESULTS="$results" LAYOUT_OUT=build/layout_checks/mezdra
+step outline make --no-print-directory outline LAYOUT_RESULTS="$results" LAYOUT_OUT=build/layout_checks/mezdra
 
 # PROVENANCE
 # The record names the commit that the flow started from, and says so when the

@@ -15,6 +15,7 @@ VIEWS_RESULTS ?= $(or $(FLOW_RESULTS),$(VIEWS_ROOT)/build/flow/results/ihp-sg13g
 VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final_fill.gds
 VIEWS_NETLIST ?= $(VIEWS_RESULTS)/6_final.v
+VIEWS_CHAINS ?= $(subst /results/,/reports/,$(VIEWS_RESULTS))/scan_chains.txt
 
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEWS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -208,6 +209,13 @@ $(VIEWS_OUT)/pads.rst: $(VIEWS_ODB) $(VIEWS_WORK)/scripts.hash
 	  $(views_openroad) $(VIEWS_SOURCE)/pad_list.tcl $(call views_log,pads)
 	mv $@.new $@
 
+# SCAN CHAINS
+# The chains are stitched from placement, so the list belongs to this netlist
+# alone and goes out with it.
+$(VIEWS_OUT)/mezdra_scan_chains.txt: $(VIEWS_CHAINS) $(VIEWS_NETLIST)
+	@mkdir -p $(@D)
+	cp $(VIEWS_CHAINS) $@
+
 # README
 define views_spef_signoff
 The SPEF files are sign-off's extraction of the same layout
@@ -229,6 +237,7 @@ $(call views_path,$(VIEWS_RESULTS)) and were written by make views.
 
   mezdra.gds            copy of $(call views_result,$(VIEWS_GDS))
   mezdra.v              copy of $(call views_result,$(VIEWS_NETLIST)), the final netlist
+  mezdra_scan_chains.txt  scan chains of mezdra.v in shift order, from the flow's scan report
   mezdra.lef            abstract of $(call views_result,$(VIEWS_ODB)) (write_abstract_lef -bloat_occupied_layers)
   mezdra_CORNER.spef    parasitics of the same layout
   mezdra_CORNER.lib     timing model in func mode (write_timing_model)
@@ -277,7 +286,8 @@ sources inlined. Set ::clock_tree_built to 1 before reading it, or every clock
 but hgt_clk stays ideal.
 endef
 
-$(VIEWS_OUT)/README: $(VIEWS_OUT)/mezdra.gds $(VIEWS_OUT)/mezdra.v $(VIEWS_SPEF) $(VIEWS_SMALL) \
+$(VIEWS_OUT)/README: $(VIEWS_OUT)/mezdra.gds $(VIEWS_OUT)/mezdra.v $(VIEWS_OUT)/mezdra_scan_chains.txt \
+    $(VIEWS_SPEF) $(VIEWS_SMALL) \
     $(VIEWS_OUT)/pin_timing.txt $(VIEWS_OUT)/pads.rst $(VIEWS_WORK)/check.done \
     $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/constraints_$(mode).done) FORCE
 	$(file >$@.new,$(VIEWS_README))

@@ -1,0 +1,90 @@
+# Swaps the divider tap's delay cells to the masters that height_tap.tcl chose
+# and routes their nets again, with every other cell held in place.
+#   TAP_ODB     routed database
+#   TAP_CHOICE  cells, masters and whether the window was already within bounds
+#   TAP_OUTPUT  database written here
+
+read_db $::env(TAP_ODB)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+set stream [open $::env(TAP_CHOICE)]
+lassign [gets $stream] cells masters
+close $stream
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SWAP
+set changed {}
+foreach name $cells master $masters {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "tap cell $name not found"
+  }
+  set old [[$inst getMaster] getName]
+  if { $old eq $master } {
+    continue
+  }
+  if { ![$inst swapMaster [$db findMaster $master]] } {
+    error "cannot swap $name from $old to $master"
+  }
+  puts "tap $name: $old -> $master"
+  lappend changed $inst
+}
+if { [llength $changed] == 0 } {
+  error "tap: no cell changed"
+}
+global_connect
+
+# PLACEMENT
+# Only the swapped cells may move, so that no other wire is disturbed.
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+global_route -start_incremental
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0 } {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "tap: [llength $nets] nets routed again"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_tap_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if { ![design_is_routed] } {
+  error "tap: the design has unrouted nets"
+}
+set report [open $::env(REPORTS_DIR)/5_tap_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+if { $violations > 0 } {
+  error "tap: $violations routing violations left"
+}
+
+write_db $::env(TAP_OUTPUT)
