@@ -621,9 +621,11 @@ Spare cells
 
 Spare cells let a functional fix be made by metal changes alone. They are added after
 global placement and legalized with the logic. The lane channels and the central
-band are cut into tiles of 140 x 140 um, and every tile that holds at least 100 logic
-cells gets one cluster at the centre of its logic, so that a fix finds spares beside
-the registers that it changes. A cluster holds the gates that a small fix needs:
+band are cut into tiles of 140 x 140 um, and the 53 tiles that hold the most logic
+cells get one cluster each at the centre of their logic, so that a fix finds spares
+beside the registers that it changes. Release 1.0 took every tile of at least 100
+logic cells, which gave 53 clusters there and 49 on the release 2.0 placement, so the
+count is now fixed and the threshold follows (91 cells in release 2.0, r10). A cluster holds the gates that a small fix needs:
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,9 @@
 # SPARE CELLS
 # Clusters of spare gates and a scan flop with reset, for fixes by metal
-# changes alone. One cluster goes to each tile of the lane channels and the
-# central band that holds enough logic, at the centre of that logic, so that a
-# fix finds spares close to the registers it changes. Every input is tied low
+# changes alone. One cluster goes to each of the 53 tiles of the lane channels
+# and the central band that hold the most logic, at the centre of that logic,
+# so that a fix finds spares close to the registers it changes. The count stays
+# that of release 1.0 whatever the placement. Every input is tied low
 # by a tie cell of the cluster and every output is left open. The flop is held
 # in reset, and its clock pin joins the local clock net (the lane's gated clock
 # in a lane channel, the core clock in the central band), so that it is a sink
@@ -24,7 +25,7 @@ set spare_kinds {
 set tie_master [$db findMaster sg13g2_tielo]
 set tie_loads 7
 set tile_size 140.0
-set tile_cells 100
+set cluster_count 53
 
 foreach { kind master_name } $spare_kinds {
   if { [$db findMaster $master_name] eq "NULL" } {
@@ -105,12 +106,24 @@ foreach inst [$block getInsts] {
 }
 
 # Clusters
+# A stable sort of the tiles in name order keeps ties in that order.
+set tiles {}
+foreach key [lsort -dictionary [array names tile_total]] {
+  lappend tiles $key $tile_total($key)
+}
+set ranked [lsort -stride 2 -index 1 -integer -decreasing $tiles]
+if { [llength $ranked] < 2 * $cluster_count } {
+  error "spare cells: only [expr { [llength $ranked] / 2 }] tiles hold logic, $cluster_count needed"
+}
+set chosen {}
+foreach { key total } [lrange $ranked 0 [expr { 2 * $cluster_count - 1 }]] {
+  lappend chosen $key
+}
+puts "Spare cells: the chosen tiles hold $total logic cells or more"
+
 set cluster 0
 set spare_count 0
-foreach key [lsort -dictionary [array names tile_total]] {
-  if { $tile_total($key) < $tile_cells } {
-    continue
-  }
+foreach key [lsort -dictionary $chosen] {
   set x [expr { $tile_sum_x($key) / $tile_total($key) }]
   set y [expr { $tile_sum_y($key) / $tile_total($key) }]
   set clock_net [lindex $region_clocks [lindex [split $key ,] 0]]
@@ -170,7 +183,4 @@ foreach key [lsort -dictionary [array names tile_total]] {
   incr cluster
 }
 
-if { $cluster < 16 } {
-  error "spare cells: only $cluster tiles hold $tile_cells logic cells"
-}
 puts "Spare cells: $spare_count in $cluster clusters, [llength $regions] regions"
