@@ -382,6 +382,17 @@ they lead their capture registers. In shift every register is on scan_clk, so th
 feeds from the scan_clk pad to the two controllers are balanced until both trees
 agree within the skew bound.
 
+Sign-off holds every clock pin of a register, latch or SRAM to 150 ps of slew at the
+typical corner, which the flow's slow and fast corners do not judge. A leaf net that
+the tree builder stretches across a channel can exceed it at its far pins, as one pin
+of lane 1 did on the second release 2.0 layout (160 ps, r11). A step after the tap
+step therefore extracts the routed layout at the typical corner and puts a buffer
+beside every clock pin over 135 ps, which leaves room for the difference between the
+flow's extraction and sign-off's. The buffer delays that pin by about 0.1 ns at the
+slow corner, so the step suits pins that arrive early in their domain, and the
+clock-tree report and sign-off judge the skew after it. Double-width wiring of the
+same net was tried first and only took the pin from 160 to 157 ps.
+
 The input pad (sg13g2_IOPadIn) is slower on a falling edge than on a rising one,
 which shifts the falling-edge camera registers and the hgt_clk divider. Their
 branches are tapped so that they stay within the port-register window of the mean

@@ -33,7 +33,8 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl pdn.tcl pad_feeds.t
 PLACE_INPUTS = $(addprefix $(FLOW_SOURCE)/,scan_common.tcl scan_stitch.tcl spare_cells.tcl supplies.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_SOURCE)/,clock_tree.tcl clock_pins.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix $(FLOW_SOURCE)/,pre_global_route.tcl global_route.tcl post_route.tcl)
-TAP_INPUTS = $(addprefix $(FLOW_SOURCE)/,height_tap.sh height_tap.tcl height_tap_apply.tcl)
+TAP_INPUTS = $(addprefix $(FLOW_SOURCE)/,height_tap.sh height_tap.tcl height_tap_apply.tcl eco_steps.tcl)
+SLEW_INPUTS = $(addprefix $(FLOW_SOURCE)/,clock_slew.sh clock_slew.tcl eco_steps.tcl)
 FINAL_INPUTS = $(addprefix $(FLOW_SOURCE)/,place_report.tcl clock_report.tcl clock_wires.tcl clock_pins.tcl)
 
 $(FLOW_STAMPS)/synth.hash: FORCE
@@ -64,6 +65,11 @@ $(FLOW_STAMPS)/route.hash: FORCE
 $(FLOW_STAMPS)/tap.hash: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(TAP_INPUTS) | sed 's| .*/| |' >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/slew.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SLEW_INPUTS) | sed 's| .*/| |' >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/final.hash: FORCE
@@ -108,6 +114,7 @@ CTS_LINES = ^(clock|sram|height|Clock (delay|pins)|Worst slack|tns|Design area)|
 GRT_LINES = ^(Worst slack|tns|Design area)|GRT-0(096|101|103|115)|[Oo]verflow|ANT-|[Aa]ntenna
 ROUTE_LINES = DRT-0199|[Vv]iolations|[Aa]ntenna|ANT-|Elapsed
 TAP_LINES = ^tap|[Vv]iolations|ANT-
+SLEW_LINES = ^clock slew|[Vv]iolations|ANT-
 FINAL_LINES = ^(clock|sram|height|Worst slack|tns|Design area)|PSM-00(40|69)
 key_lines = grep -hE '$(2)' $(addprefix $(FLOW_WORK)/logs/ihp-sg13g2/mezdra/base/,$(1)) \
   >$(FLOW_WORK)/mezdra_$(3).txt
@@ -136,13 +143,21 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
 	touch $@
 
 # The height window is set on the routed layout, with its own extraction,
-# before fill and the final reports. The step writes 5_2_route.odb again.
+# before fill and the final reports, and then the clock pins' slew is held to
+# sign-off's limit at the typical corner. Each step writes 5_2_route.odb again,
+# and the tap step's result is kept as 5_2_tap.odb.
 $(FLOW_STAMPS)/tap.done: $(FLOW_STAMPS)/tap.hash $(FLOW_STAMPS)/route.done
 	$(FLOW_SOURCE)/height_tap.sh $(abspath $(FLOW_RESULTS)) $(ORFS)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_tap.odb
 	$(call key_lines,5_4_tap_*.log,$(TAP_LINES),tap)
 	touch $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/tap.done
+$(FLOW_STAMPS)/slew.done: $(FLOW_STAMPS)/slew.hash $(FLOW_STAMPS)/tap.done
+	$(FLOW_SOURCE)/clock_slew.sh $(abspath $(FLOW_RESULTS)) $(ORFS)
+	$(call key_lines,5_5_slew_*.log,$(SLEW_LINES),slew)
+	touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/slew.done
 	$(ORFS) clean_finish
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
@@ -152,7 +167,7 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/tap.done
 	$(call key_lines,6_report.log final_report.log 6_final_clock_slow.log 6_final_clock_fast.log,$(FINAL_LINES),final)
 	touch $@
 
-.PHONY: synth floorplan place place-report cts grt route tap final flow-clean FORCE
+.PHONY: synth floorplan place place-report cts grt route tap slew final flow-clean FORCE
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
@@ -161,6 +176,7 @@ cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
 tap: $(FLOW_STAMPS)/tap.done
+slew: $(FLOW_STAMPS)/slew.done
 final: $(FLOW_STAMPS)/final.done
 
 flow-clean:

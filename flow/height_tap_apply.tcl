@@ -5,6 +5,7 @@
 #   TAP_OUTPUT  database written here
 
 read_db $::env(TAP_ODB)
+source [file join [file dirname [info script]] eco_steps.tcl]
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -38,19 +39,7 @@ if { [llength $changed] == 0 } {
 global_connect
 
 # PLACEMENT
-# Only the swapped cells may move, so that no other wire is disturbed.
-set held {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0 } {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_alone $changed
 
 # ROUTING
 global_route -start_incremental
@@ -70,21 +59,6 @@ foreach net $nets {
   }
 }
 puts "tap: [llength $nets] nets routed again"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_tap_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-if { ![design_is_routed] } {
-  error "tap: the design has unrouted nets"
-}
-set report [open $::env(REPORTS_DIR)/5_tap_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-if { $violations > 0 } {
-  error "tap: $violations routing violations left"
-}
+route_removed tap
 
 write_db $::env(TAP_OUTPUT)
