@@ -631,26 +631,17 @@ another length puts the following pixels at wrong positions until the next reset
 Known limits and open items
 ---------------------------
 
-* The height window after each hgt_clk edge has the least margin on the chip:
-  0.055 ns in capture and 0.092 ns in func at slow, with the full duty range of
-  core_clk (r04). A board whose core_clk oscillator cannot hold 48 to 52% has no
+* The height window has @@WINDOW@@ of margin at the pins with the full duty range of
+  core_clk (r11). A board whose core_clk oscillator cannot hold 48 to 52% has little
   margin left.
 * Camera hold at typical and fast is bounded only by each corner's worst hold, since
   no camera path was among the worst in those reports (r04).
 * The models cover func mode only and carry no early delays, derates or
   uncertainty, so the shift and capture figures and every hold figure come from
   sign-off alone.
-* The hgt_clk divider offset is held to its window at the slow corner only. At the
-  other corners the pin window binds.
 * The parasitics come from the flow's nominal rules, scaled by 1.12 and 0.88 for the
   corners (r04).
-* The kit's extra DRC rules, which sign-off leaves out at this size, ran on the
-  release GDS in 16 tiles. Their markers lie only in the kit's cells: TopVia2 under
-  each bond pad's opening, the pad opening 8.14 um from the I/O cell's Activ (both
-  recommended rules) and Via1 end-caps in the SRAM's row decoders. The main tables
-  found only recommended pad-exit markers (Pad.fR) at the bond pads. A package house
-  that applies the recommended pad rules will see these markers at every pad. The
-  tiled run is not shown to equal a whole-die run (release notes).
+@@EXTRA@@
 * One bench mutant survives: a CORDIC decision at N = 0 can only affect pixels that
   are sent as invalid, which is argued and not proven. A scan_clk cut from the camera
   domain (a survivor of an earlier draw) only shows in shift, and the scan flush

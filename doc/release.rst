@@ -1,6 +1,60 @@
 Mezdra-WLI releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout with the function of release 1.1: rtl/ is release
+1.0's with the withdraw command, and the bench runs every case of 1.1 within its
+twelve runs. The pins, pad order, pad cells, bond pads, outline and SRAM placement
+are those of 1.x, and the LEF, the mode SDCs and doc/pads.rst are unchanged. The
+flow now sets the hgt_clk divider tap on the routed layout and holds every clock
+pin to sign-off's slew limit before the final stage. It is built by the commit that
+adds this section.
+
+Sign-off
+~~~~~~~~
+
+The working build of commit 6eca00b (tree clean) ran ``make signoff
+SIGNOFF_RECORD=1`` (run r11)::
+
+  SIGNOFF PASS mezdra: 30 passed; not applicable: frozen, levels, faults, record
+  failed steps: netlist
+  signoff: 7 passed, 1 failed
+
+The netlist step compares the rebuilt netlist with the sum below, which this
+section adds.
+
+Views
+~~~~~
+
+The small views are committed in views/ (mezdra.lef, the three mezdra_CORNER.lib and
+the three mezdra_MODE.sdc) and the pad list is doc/pads.rst. The LEF, the SDCs and
+the pad list equal those of 1.0 and 1.1. The GDS, netlist, chain list and SPEF are
+build products in build/views, with these SHA-256 sums in r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - mezdra.gds (filled, top cell mezdra)
+     - af0a63a91bfebaa2f8bab64af744e465eddf297c54472aba6295100aab8af485
+   * - mezdra.v
+     - 46dede3505c7969dca993bf7f484b71e4d8a6eb9e9f2a762cefd6d0e42ff038d
+   * - mezdra_scan_chains.txt
+     - f0841b73c38cfdb45a2f9fcfb5310006a53229104e8e8791785ecdb051be5934
+   * - mezdra_slow_1p08V_125C.spef
+     - 9090bdaf36c15a91126dd087f348278c1cd872760826f8f682fa4c2791047d20
+   * - mezdra_typ_1p20V_25C.spef
+     - 45e5e39e27fb189242859a5698e73430490a9b4530ef797b29fd142454dfe8d3
+   * - mezdra_fast_1p32V_m40C.spef
+     - fc302f8b6535196860e66a7bb8fc66a2de97bdf42f3bca6389127fc2a1e751b1
+
+The GDS and the SPEF carry the time of writing, so another build gives the same
+netlist and chain list but other sums for these files.
+
+
 Release 1.1
 -----------
 
