@@ -9,9 +9,10 @@ every pixel in eight on-chip SRAMs, and after the last frame of a scan sends one
 registers are defined in the interface note (Mezdra-WLI interface), and everything
 behind them in the plan (Mezdra-WLI plan).
 
-Measured figures carry the run that produced them. Figures marked (r04) come from
-run r04, the sign-off of the layout at the frozen outline (die 2414 x 3621 um), and
-the model figures from ``make views`` on the same layout.
+Measured figures carry the run that produced them. Figures marked (r11) come from
+run r11, the sign-off of the release 2.0 layout (die 2414 x 3621 um), and the model
+figures from ``make views`` on the same layout. Figures of older runs are marked with
+theirs where the layout does not change them.
 
 Deliverables
 ------------
@@ -137,7 +138,7 @@ The supply pads follow three rules:
 The east row is the longest and sets the die height. It holds 36 pads of 80 um in
 2,981 um between the corner cells. Every core supply pad feeds the same
 TopMetal1/TopMetal2 ring, so the east side of the core is fed through the ring, and
-the static drop stayed at 0.35% with one core pair on that edge (r04).
+the static drop stayed at 0.36% with one core pair on that edge (r11).
 
 Supplies and power
 ------------------
@@ -172,10 +173,10 @@ The kit has a fast view of the SRAM at -55 C only, so the fast timing model uses
      - value
    * - static IR drop per rail
      - 3%
-     - 0.35% on VDD (4.25 mV), 0.20% on VSS (r04)
+     - 0.36% on VDD (4.29 mV), 0.21% on VSS (r11)
    * - power on the workload
      -
-     - 104.5 mW at the typical corner (r04)
+     - 104.8 mW at the typical corner (r11)
 
 Power is given for the bench's workload case, which receives two pixels per core
 cycle during a line and sends one height per core cycle in readout.
@@ -194,21 +195,21 @@ Pad timing at the pins
 Camera words are at the pins 1.5 to 5.5 ns after every cam_clk edge and are captured
 on the following edge, 10 ns later. The capture registers sit right behind their
 pads, so the pad-to-register path tracks the camera clock tree. Sign-off met the
-camera window at every corner, with the camera registers' clocks within 0.079 ns of
-their mean at slow (r04). cam_clk may have 45 to 55% duty, which sign-off adds to the
+camera window at every corner, with the camera registers' clocks within 0.132 ns of
+each other at slow (r11). cam_clk may have 45 to 55% duty, which sign-off adds to the
 half-cycle paths.
 
 Every height bit is stable at the pins from 3.5 ns before to 3.5 ns after each
 hgt_clk edge, into 8 pF. hgt_clk edges lie half a core period after the core_clk
 rising edges, and the data change once per core cycle, so 1.5 ns of budget is left
-on each side. The hgt_clk divider is tapped 0.3 +/- 0.15 ns after the output
-registers at the slow corner, because the pad's falling edge lags its rising edge.
-The offset was +0.34 ns at slow (r04). At the other corners only the pin window is
-held. core_clk may have 48 to 52% duty, which moves every hgt_clk edge by up to
+on each side. The hgt_clk divider is tapped after the output registers, because
+the pad's falling edge lags its rising edge, and the tap is set on the routed layout
+until both sides of the window are within 0.05 ns of each other. The offset was
++0.22 ns at slow in func (r11). core_clk may have 48 to 52% duty, which moves every hgt_clk edge by up to
 0.2 ns against the data, and sign-off adds it to both sides of the window.
 
 The table gives sign-off's worst slack at the pins in func mode, with both duty
-extremes included (r04), beside the models' figures. The models keep only the latest
+extremes included (r11), beside the models' figures. The models keep only the latest
 clock-to-output of each arc and leave out derates, uncertainty and the duty range, so
 their height figures are the data valid time before and after each hgt_clk edge,
 against the 3.5 ns that the interface asks for.
@@ -218,60 +219,61 @@ against the 3.5 ns that the interface asks for.
 
    * - window
      - corner
-     - sign-off slack (ns, r04)
-     - model (ns, r04)
+     - sign-off slack (ns, r11)
+     - model (ns, r11)
    * - camera setup
      - slow
-     - 2.01
-     - setup 0.486 rising, 0.626 falling
+     - 2.06
+     - setup 0.486 rising, 0.585 falling
    * - camera setup
      - typical
-     - 2.41
-     - setup 0.238 rising, 0.329 falling
+     - 2.45
+     - setup 0.227 rising, 0.296 falling
    * - camera setup
      - fast
-     - 2.61
-     - setup 0.092 rising, 0.186 falling
+     - 2.63
+     - setup 0.083 rising, 0.166 falling
    * - camera hold
      - slow
-     - 0.444
-     - hold 0.799 rising, 0.650 falling
+     - 0.466
+     - hold 0.777 rising, 0.635 falling
    * - camera hold
      - typical
-     - at least 0.149 (worst hold of the corner)
-     - hold 0.524 rising, 0.424 falling
+     - 0.810
+     - hold 0.512 rising, 0.415 falling
    * - camera hold
      - fast
-     - at least 0.080 (worst hold of the corner)
-     - hold 0.357 rising, 0.255 falling
+     - 1.01
+     - hold 0.352 rising, 0.248 falling
    * - height, before the edge
      - slow
-     - 0.326
-     - 5.115 valid before
+     - 0.198
+     - 4.977 valid before
    * - height, before the edge
      - typical
-     - 0.284
-     - 4.863 valid before
+     - 0.203
+     - 4.774 valid before
    * - height, before the edge
      - fast
-     - 0.277
-     - 4.750 valid before
+     - 0.222
+     - 4.689 valid before
    * - height, after the edge
      - slow
-     - 0.092
-     - 4.448 valid after
+     - 0.274
+     - 4.622 valid after
    * - height, after the edge
      - typical
-     - 0.312
-     - 4.441 valid after
+     - 0.434
+     - 4.558 valid after
    * - height, after the edge
      - fast
-     - 0.489
-     - 4.521 valid after
+     - 0.572
+     - 4.600 valid after
 
 The camera model figures are the setup and hold that a reader's input must meet at
 the cam_data pins against cam_clk. In capture mode the height window's slack after
-the edge is 0.055 ns at slow (r04), the smallest at any pin.
+the edge is 0.238 ns at slow (r11), and the smallest at any pin is the 0.198 ns before
+the edge in func at slow.
 
 Each timing model is written by OpenROAD's ``write_timing_model`` from the corner's
 SPEF and func.sdc with propagated clocks. We write one corner per session, because
@@ -296,13 +298,13 @@ Clock trees
 Each domain's insertion delay stays within 3.5 ns and its skew within 0.6 ns in every
 mode and at every corner. Skew is taken over the registers behind the domain's clock
 controller, spare flops included. The controllers' own registers sit ahead of their
-gates, and each SRAM clock pin leads its capture registers by design (0.60 to
-0.82 ns at the slow corner), so both are held to the insertion limit only. Beside the
+gates, and each SRAM clock pin leads its capture registers by design (0.59 to
+0.70 ns at the slow corner), so both are held to the insertion limit only. Beside the
 skew we give the all-sink spread, the latest minus the earliest arrival over every
 clocked sink of the domain (registers, the controllers' own registers, lockup
 latches, spare flops and SRAM clock pins). It is reported and not bounded. The
-figures come from make clock-tree on the release 1.0 layout, in ns, with capture
-within 0.001 ns of func:
+figures come from make clock-tree on the release 2.0 layout (r11), in ns, with capture
+within 0.002 ns of func:
 
 .. list-table::
    :header-rows: 1
@@ -314,24 +316,26 @@ within 0.001 ns of func:
      - all-sink spread
    * - cam_clk, func
      - slow / typical / fast
-     - 2.182 / 1.389 / 0.934
-     - 0.136 / 0.090 / 0.065
-     - 1.744 / 1.110 / 0.755
+     - 2.178 / 1.387 / 0.933
+     - 0.132 / 0.086 / 0.062
+     - 1.742 / 1.109 / 0.755
    * - core_clk, func
      - slow / typical / fast
-     - 3.054 / 1.981 / 1.351
-     - 0.553 / 0.393 / 0.287
-     - 2.186 / 1.435 / 0.995
+     - 3.101 / 2.033 / 1.405
+     - 0.572 / 0.429 / 0.332
+     - 2.235 / 1.486 / 1.048
    * - scan_clk, shift
      - slow / typical / fast
-     - 3.326 / 2.152 / 1.467
-     - 0.553 / 0.393 / 0.287
-     - 0.973 / 0.657 / 0.470
+     - 3.367 / 2.200 / 1.519
+     - 0.572 / 0.429 / 0.332
+     - 0.917 / 0.644 / 0.481
 
 The all-sink spread in func starts at the controllers' own registers (0.87 ns on
-core_clk at the slow corner). Behind the controller, core_clk spreads over 0.97 ns,
+core_clk at the slow corner). Behind the controller, core_clk spreads over 0.92 ns,
 which the SRAM clock pins set. The 53 spare flops are sinks of the core_clk tree in
-func and capture and of the scan_clk tree in shift.
+func and capture and of the scan_clk tree in shift. Each SRAM's input hold slack
+(at least 0.18 ns over all corners) and read slack (at least 1.9 ns at slow) are
+listed beside its lead in the clock-tree report.
 
 Motion controller
 -----------------
@@ -517,7 +521,7 @@ pulse. In the camera controller the synchronizer and both pulses take at most fi
 cam_clk periods (two for the synchronizer, one for its phase and two pulses), which
 fits the 160 ns capture window.
 
-The clock-controller simulation passed on the RTL and on the final netlist (r04).
+The clock-controller simulation passed on the RTL and on the final netlist (r11).
 Its runs with scan_clk held high from power-up, with the controllers started at all
 ones and at random, passed too; the r03 netlist, which had an OR in place of the
 AND-OR, failed them. The shortest time from the scan_en fall at the pin to the first
@@ -530,8 +534,8 @@ bench's test_mode run applies the same sequence to the whole chip and sees exact
 two hgt_clk edges per capture and none in shift.
 
 The scan flush shifted a marker and a random sequence into all eight chains at once
-on the r04 layout, and every scan_out returned them after exactly the number of
-flip-flops in its chain (r04). Its failing run takes one flop out of chain 3 of the
+through the handed-off netlist and chain list, and every scan_out returned them after
+exactly the number of flip-flops in its chain (r11). Its failing run takes one flop out of chain 3 of the
 chain list, and chain 3 alone then fails. The flush uses flop and latch models with
 0.1 ns of output delay, because with zero delay the lockup latch and the falling
 registers behind it differ by delta cycles only.
@@ -570,11 +574,11 @@ the third core_clk rising edge of the reset, hgt_clk stops low, and after the re
 hgt_clk restarts with whole phases.
 
 The bench runs cam_reset, core_reset, reset_sweep, output_reset and first_access
-cover these rules, and every bench run passed in r04. reset_sweep asserts cam_rst_n,
+cover these rules, and every bench run passed in r11. reset_sweep asserts cam_rst_n,
 core_rst_n and both for 100 ns at 16 offsets from a cam_clk rising edge, each
 followed by a complete scan. The four-state reset check starts with no register
 initialised and holds both resets low for 100 ns, and it saw no unknown output in
-r04.
+r11.
 
 Latency, throughput and readout
 -------------------------------
@@ -608,19 +612,19 @@ then. The next scan begins with the first line at least 2,100 core cycles (21 us
      - source
    * - scan throughput
      - 2 pixels per core cycle
-     - 2.0 (r04)
+     - 2.0 (r11)
      - bench run workload
    * - readout throughput
      - 1 height per core cycle
-     - 1.0 (r04)
+     - 1.0 (r11)
      - bench run workload
    * - latency, last camera word to first height
      - 38 core cycles
-     - 30 at most, 29 in every run but fifo_rate (r04)
+     - 30 at most, 29 in every run but fifo_rate (r11)
      - every bench run
    * - readout length
      - 2,048 consecutive core cycles
-     - met (r04)
+     - met (r11)
      - every bench run
 
 The camera must keep three rules for the counts to hold. Every line has exactly
@@ -631,17 +635,20 @@ another length puts the following pixels at wrong positions until the next reset
 Known limits and open items
 ---------------------------
 
-* The height window has @@WINDOW@@ of margin at the pins with the full duty range of
-  core_clk (r11). A board whose core_clk oscillator cannot hold 48 to 52% has little
-  margin left.
-* Camera hold at typical and fast is bounded only by each corner's worst hold, since
-  no camera path was among the worst in those reports (r04).
+* The height window has 0.198 ns of margin before the edge and 0.238 ns after it at
+  the pins, with the full duty range of core_clk (r11). A board whose core_clk
+  oscillator cannot hold 48 to 52% has little margin left.
+* The worst hold on the chip is 0.054 ns at fast, on a scan hop into a lane 1
+  register whose clock pin carries a buffer for the slew limit (r11).
 * The models cover func mode only and carry no early delays, derates or
   uncertainty, so the shift and capture figures and every hold figure come from
   sign-off alone.
 * The parasitics come from the flow's nominal rules, scaled by 1.12 and 0.88 for the
-  corners (r04).
-@@EXTRA@@
+  corners.
+* The kit's extra DRC rules, which sign-off leaves out at this size, run in a
+  sign-off configuration of their own on the release GDS (release notes). Sign-off
+  takes the kit's SRAM, pads and bond pads as black boxes, for these rules as for the
+  main ones.
 * One bench mutant survives: a CORDIC decision at N = 0 can only affect pixels that
   are sent as invalid, which is argued and not proven. A scan_clk cut from the camera
   domain (a survivor of an earlier draw) only shows in shift, and the scan flush

@@ -362,7 +362,10 @@ one corner a session. It tries every choice of buffer or delay cell for each of 
 tap's delay cells and takes the choice whose worse side is largest. The swapped cells
 are legalized with every other cell held, and their nets are routed again. The step
 repeats until the setup and hold sides are within 0.05 ns of each other, for at most
-three rounds, and fails otherwise. The divider offset stays within its 0.15 ns band.
+three rounds, and fails otherwise. The divider offset stays within its band of 0.3
++/- 0.15 ns (0.22 ns at slow in r11). On the release 2.0 layout the step took the
+window from 0.254 ns of setup and 0.103 ns of hold to 0.213 and 0.218 ns in two
+rounds, and sign-off read 0.198 and 0.238 ns (r11).
 
 Clock trees
 -----------
@@ -419,8 +422,8 @@ latest minus the earliest arrival over every clocked sink of a domain: registers
 the controllers' own registers, lockup latches, spare flops and SRAM clock pins. It
 is reported and not bounded. Dummy loads and antenna diodes that the tree builder
 adds also end the tree, but they clock nothing, so they are counted as other loads
-and left out of the spread. make clock-tree on the release 1.0 layout gave these
-figures in ns, with capture within 0.001 ns of func:
+and left out of the spread. make clock-tree on the release 2.0 layout (r11) gave
+these figures in ns, with capture within 0.002 ns of func:
 
 .. list-table::
    :header-rows: 1
@@ -432,26 +435,26 @@ figures in ns, with capture within 0.001 ns of func:
      - all-sink spread
    * - cam_clk, func
      - slow / typical / fast
-     - 2.182 / 1.389 / 0.934
-     - 0.136 / 0.090 / 0.065
-     - 1.744 / 1.110 / 0.755
+     - 2.178 / 1.387 / 0.933
+     - 0.132 / 0.086 / 0.062
+     - 1.742 / 1.109 / 0.755
    * - core_clk, func
      - slow / typical / fast
-     - 3.054 / 1.981 / 1.351
-     - 0.553 / 0.393 / 0.287
-     - 2.186 / 1.435 / 0.995
+     - 3.101 / 2.033 / 1.405
+     - 0.572 / 0.429 / 0.332
+     - 2.235 / 1.486 / 1.048
    * - scan_clk, shift
      - slow / typical / fast
-     - 3.326 / 2.152 / 1.467
-     - 0.553 / 0.393 / 0.287
-     - 0.973 / 0.657 / 0.470
+     - 3.367 / 2.200 / 1.519
+     - 0.572 / 0.429 / 0.332
+     - 0.917 / 0.644 / 0.481
 
 In func and capture the all-sink spread runs from the controllers' own registers
 (0.87 ns on core_clk and 0.44 ns on cam_clk at the slow corner) to the latest
-register. Behind the controllers core_clk spreads over 0.97 ns at the slow corner,
-because the SRAM clock pins lead their capture registers by 0.60 to 0.82 ns. In shift
+register. Behind the controllers core_clk spreads over 0.92 ns at the slow corner,
+because the SRAM clock pins lead their capture registers by 0.59 to 0.70 ns. In shift
 the controllers' registers stay on their functional clocks, so the scan_clk spread is
-the same 0.97 ns. Each domain's sinks, the same at every corner:
+about the same, 0.92 ns. Each domain's sinks, the same at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -465,17 +468,17 @@ the same 0.97 ns. Each domain's sinks, the same at every corner:
      - 443 (4 in the controller, 1 lockup latch)
      - 0
      - 0
-     - 19
+     - 34
    * - core_clk, func and capture
      - 3,525 (4 in the controller, 1 lockup latch)
      - 16
      - 53
-     - 324
+     - 331
    * - scan_clk, shift
      - 3,960 (2 lockup latches)
      - 16
      - 53
-     - 343
+     - 365
 
 SRAM read path
 --------------
@@ -670,11 +673,10 @@ Every spare input is tied low and every output is left open, so a spare flop is 
 in reset and joins no scan chain. Its clock pin is connected to the local clock net
 (the lane's gated clock in a lane channel, the core controller's output in the
 central band), so the flop is a sink of the tree like any register and counts in its
-skew and its load. The 53 spare flops of release 1.0 load core_clk in func and
-capture and scan_clk in shift (see Clock trees). The other spares and their ties are
+skew and its load. The 53 spare flops load core_clk in func and capture and
+scan_clk in shift (see Clock trees). The other spares and their ties are
 marked so that repair neither buffers nor removes them. The flop is left unmarked,
-because the tree builder stops at a register that it may not touch. The r04 count is
-given in its run record.
+because the tree builder stops at a register that it may not touch.
 
 Releases 1.1 and 2.0
 --------------------
@@ -706,7 +708,9 @@ describes 2.0.
   near 0.5 ns. The clock-tree report gives each SRAM's input hold slack and read
   slack beside its lead.
 * Height window. The divider tap is set on the routed layout, as described under
-  Timing budgets. The tap step runs ahead of the final stage.
+  Camera and height timing. The tap step runs ahead of the final stage.
+* Clock-pin slew. A step after the tap step holds every register and SRAM clock pin
+  to sign-off's slew limit at the typical corner (see Clock trees).
 * Spares. 53 clusters of the same mix as in 1.0, at the new placement.
 * Scan. The chains are stitched again from the new placement, so the chain list is
   regenerated with the netlist and handed off with it, and the scan flush checks

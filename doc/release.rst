@@ -6,24 +6,66 @@ Release 2.0
 
 Release 2.0 is a new base layout with the function of release 1.1: rtl/ is release
 1.0's with the withdraw command, and the bench runs every case of 1.1 within its
-twelve runs. The pins, pad order, pad cells, bond pads, outline and SRAM placement
-are those of 1.x, and the LEF, the mode SDCs and doc/pads.rst are unchanged. The
-flow now sets the hgt_clk divider tap on the routed layout and holds every clock
-pin to sign-off's slew limit before the final stage. It is built by the commit that
-adds this section.
+twelve runs, second_dimmer behind quarter. The pins, pad order, pad cells, bond
+pads, outline and SRAM placement are those of 1.x, and the LEF, the mode SDCs and
+doc/pads.rst are unchanged. It is built by commit 0a3d5dc. A clean checkout of that commit with an
+empty build folder ran ``make signoff SIGNOFF_RECORD=1`` in 56 minutes on 15 cores
+(flow at 8 threads, sign-off with 8 cores). The provenance reads ``commit 0a3d5dc ...
+tree clean``. The run is recorded in runs/r12_release_2_0.rst, and the layout's
+development in r10 and r11. It rebuilt r11's layout and netlist byte for byte, and
+its record left runs/signoff.csv unchanged.
 
 Sign-off
 ~~~~~~~~
 
-The working build of commit 6eca00b (tree clean) ran ``make signoff
-SIGNOFF_RECORD=1`` (run r11)::
+::
 
   SIGNOFF PASS mezdra: 30 passed; not applicable: frozen, levels, faults, record
-  failed steps: netlist
-  signoff: 7 passed, 1 failed
+  failed steps: none
+  signoff: 8 passed, 0 failed
 
-The netlist step compares the rebuilt netlist with the sum below, which this
-section adds.
+The own scripts were the clock-controller simulation (36 runs), the four-state reset
+check, the scan flush through the handed-off netlist and chain list, the clock-tree
+figures (164 items, with each SRAM's input hold and read slack), the TopMetal2
+spacing and outline checks, and the comparison of the rebuilt netlist with the sum
+below.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release 1.0 and 1.1
+     - release 2.0 (r11)
+   * - height window before each hgt_clk edge
+     - 0.277 ns (fast)
+     - 0.198 ns (slow, func)
+   * - height window after each hgt_clk edge
+     - 0.055 ns (slow, capture)
+     - 0.238 ns (slow, capture)
+   * - worst hold, all paths
+     - 0.055 ns
+     - 0.054 ns (fast, a scan hop)
+   * - core_clk insertion / skew at slow
+     - 3.05 / 0.55 ns
+     - 3.10 / 0.57 ns
+   * - spare clusters
+     - 53
+     - 53
+   * - power on the workload
+     - 104.5 mW
+     - 104.8 mW
+
+The flow has two new stages on the routed layout, ahead of the final stage. The tap
+step sets the hgt_clk divider tap from the flow's own extraction until both sides of
+the height window are within 0.05 ns; it swapped the tap's dlygate4sd1 and buf_4 for
+two buf_2 cells. The slew step holds every register and SRAM clock pin to sign-off's
+150 ps at the typical corner; it put one buffer ahead of a lane 1 register whose pin
+read 160 ps. The spare-cell stage now takes the 53 tiles with the most logic, so the
+count stays that of 1.0. The scan chains are stitched from the new placement, so the
+chain list is a hand-off view of its own (integration notes, Test).
 
 Views
 ~~~~~
@@ -54,6 +96,22 @@ build products in build/views, with these SHA-256 sums in r11:
 The GDS and the SPEF carry the time of writing, so another build gives the same
 netlist and chain list but other sums for these files.
 
+Open items
+~~~~~~~~~~
+
+signoff/pending is empty. These stand, each described where named:
+
+* The kit's extra DRC rules run in sign-off on the release 2.0 GDS
+  (signoff/mezdra_extra_rules.toml, ``--only drc``, r12). At this commit the run has
+  not ended.
+* One mutant survives the bench as in 1.0, a shift-only path that no bench run
+  covers is covered by the scan flush instead, and draws with other seeds leave
+  survivors in the withdraw logic that no test at the pins can catch
+  (tb/README.rst).
+* The slew step delays the buffered pin by about 0.1 ns at slow and does not check
+  the skew itself. The clock-tree report and sign-off judge it after: core_clk skew
+  is 0.572 ns at slow against 0.6, and the scan hop into that register has the
+  chip's smallest hold, 0.054 ns at fast.
 
 Release 1.1
 -----------

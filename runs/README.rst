@@ -98,3 +98,43 @@ figures are marked as such. Area is the placed standard-cell area.
      - 0; the kit's extra rules in sign-off on 1.0: 0
      - 0.44
      - r08_release_1_1.rst
+   * - r09
+     - b06b342
+     - the kit's extra rules in sign-off on the release 1.1 GDS
+     - not run (same layout as r08)
+     - not run
+     - not run
+     - not run
+     - extra rules: running at this commit
+     - 0.44
+     - r09_extra_rules_1_1.rst
+   * - r10
+     - 1a85ca9
+     - release 2.0: filled GDS with the tap step, full sign-off: every layout check passes, record and netlist sum still 1.0's
+     - 0.205 (sign-off, height window at slow)
+     - 0
+     - 0.073 (sign-off, fast)
+     - 0
+     - 0
+     - 0.44
+     - r10_release_2_0_first_layout.rst
+   * - r11
+     - 4c0bebc, 6eca00b
+     - release 2.0 with 53 spare clusters: clock-pin slew miss, slew step, full sign-off: SIGNOFF PASS
+     - 0.198 (sign-off, height window at slow)
+     - 0
+     - 0.054 (sign-off, fast)
+     - 0
+     - 0
+     - 0.45
+     - r11_release_2_0_layout.rst
+   * - r12
+     - 0a3d5dc
+     - release 2.0 from a clean checkout, and the kit's extra rules on its GDS
+     - 0.198 (sign-off, same layout as r11)
+     - 0
+     - 0.054 (sign-off)
+     - 0
+     - 0; extra rules: running at this commit
+     - 0.45
+     - r12_release_2_0.rst

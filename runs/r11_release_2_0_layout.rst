@@ -49,3 +49,58 @@ puts a buffer beside the pin::
 
 The final stage and the fill ran again from that database, and the views were
 rebuilt.
+
+Sign-off
+--------
+
+The views were rebuilt, committed (6eca00b, tree clean), and ``make signoff
+SIGNOFF_RECORD=1`` ran with 8 cores::
+
+  PASS  clocks       21 of 21 items passed
+  PASS  slack        51 of 51 items passed
+  PASS  drc          3 of 3 items passed, 1408 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS mezdra: 30 passed; not applicable: frozen, levels, faults, record
+  failed steps: netlist
+  signoff: 7 passed, 1 failed
+
+The netlist step failed because the release notes still listed release 1.0's
+netlist; they now list this one's. Sign-off's worst clock-pin slew is 96.8 ps. The
+height window reads 0.198 ns before the edge (func, slow) and 0.238 ns after it
+(capture, slow), so its two sides lie 0.04 ns apart in sign-off's extraction as
+well. The worst hold moved to the scan hop into the buffered register::
+
+  hold/func/fast_1p32V_m40C 0.054315 ns, u_core.u_lane1.stage_centre[1][12]$_DFF_P_/Q to u_core.u_lane1.write_addr[3]$_DFF_P_/SCD
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - r10
+     - r11
+   * - height window before / after the edge (ns)
+     - 0.205 / 0.231
+     - 0.198 / 0.238
+   * - worst hold (ns)
+     - 0.073
+     - 0.054
+   * - worst clock-pin slew at typical (ps)
+     - under 150
+     - 96.8
+   * - core_clk insertion / skew at slow (ns)
+     - not recorded
+     - 3.101 / 0.572
+   * - spare clusters
+     - 49
+     - 53
+   * - power on the workload (mW)
+     - 104.7
+     - 104.8
+
+The clock-tree report passed 164 items. Each SRAM clock pin leads its capture
+registers by 0.59 to 0.70 ns at slow, with at least 0.18 ns of input hold and 1.9 ns
+of read slack. The divider sits 0.22 ns after the output registers at slow in func
+and 0.26 ns in capture, inside its 0.15 to 0.45 ns band.
+
+.. image:: r11_final.png
+   :width: 300
