@@ -194,8 +194,8 @@ wrong, or still open.
      - sign-off drc with the extra rules (r08)
    * - V3
      - The hgt_clk divider tap is set open-loop from placement estimates with fixed delay steps and is not checked again after routing. At 50% duty the height window is 0.30 ns out of balance at slow (capture: setup 0.559 ns, hold 0.255 ns), which the duty range turns into the design's worst slack, 0.055 ns of hold, while fast keeps 0.489 ns. The plan gave the pad's falling-edge lag as both 0.55 and 0.64 ns.
-     - Still open, listed in the README. The plan now gives each pad figure once with its source: the output pads are slower on a rising edge, by 0.16 to 0.20 ns at slow, and the core_clk input pad lags on a falling edge by 0.67 ns at slow and 0.28 ns at fast. The rebalance (the tap about 0.15 ns earlier, set from slow hold against fast setup and checked after routing one corner per session) moves cells, which a metal-only release cannot do, so it waits for a new base layout.
-     - sign-off slack on the height ports (0.055 ns of hold at slow in capture, release 1.0 and 1.1)
+     - Still open, listed in the README. The plan now gives each pad figure once with its source: the output pads are slower on a rising edge, by 0.16 to 0.20 ns at slow, and the core_clk input pad lags on a falling edge by 0.67 ns at slow and 0.28 ns at fast. The rebalance (the tap about 0.15 ns earlier, set from slow hold against fast setup and checked after routing one corner per session) moves cells, which a metal-only release cannot do, so it waited for a new base layout. Fixed in release 2.0: the tap step sets the tap on the routed layout from the flow's extraction, one corner a session, until both sides are within 0.05 ns.
+     - sign-off slack on the height ports: 0.055 ns of hold in releases 1.0 and 1.1; 0.198 ns before and 0.238 ns after the edge in release 2.0 (r11, r12)
    * - V4
      - The plan said that a spare flop sits with its clock low and joins no tree, while the 53 spare flops hang on the lane and core clock nets. An ECO or a clock-power estimate made from the plan gets the wrong load.
      - Fixed. The plan describes the spare flop as a sink of the local tree, and the clock-tree report counts the sinks of each domain by kind: 53 spare flops on core_clk in func and capture and on scan_clk in shift.

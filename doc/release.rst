@@ -206,8 +206,8 @@ Open items
 signoff/pending is empty. These stand, each described where named:
 
 * The kit's extra DRC rules passed in sign-off on release 1.0's layout (0 markers
-  outside the kit's cells, r08) but were not run on 1.1's, which would take about
-  four hours. 1.1 changes only the wiring of 12 nets, on which the main rules pass.
+  outside the kit's cells, r08), and later on release 1.1's GDS as well (0 markers,
+  run r09, with the configuration of commit b06b342).
 * The height window after each hgt_clk edge has 0.055 ns of hold at slow in capture
   with core_clk at the edge of its duty range. The rebalance of the hgt_clk divider
   tap moves cells, so it waits for a new base layout (doc/design_review.rst, V3).
@@ -215,7 +215,8 @@ signoff/pending is empty. These stand, each described where named:
   survivors in the withdraw logic that no test at the pins can catch
   (build/eco/withdraw/tb/README.rst after ``make eco-sources``, and r07).
 * The bench holds twelve runs, so second_dimmer runs on the 1.1 RTL but not on its
-  netlists (r07).
+  netlists (r07). Release 2.0's bench plays it behind the quarter case, on every
+  netlist.
 
 
 Release 1.0

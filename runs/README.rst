@@ -105,7 +105,7 @@ figures are marked as such. Area is the placed standard-cell area.
      - not run
      - not run
      - not run
-     - extra rules: running at this commit
+     - extra rules in sign-off on 1.1: 0
      - 0.44
      - r09_extra_rules_1_1.rst
    * - r10
