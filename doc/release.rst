@@ -99,11 +99,11 @@ netlist and chain list but other sums for these files.
 Open items
 ~~~~~~~~~~
 
-signoff/pending is empty. These stand, each described where named:
+signoff/pending is empty. The kit's extra DRC rules passed in sign-off on the release
+2.0 GDS with 0 markers outside the kit's cells (signoff/mezdra_extra_rules.toml,
+``--only drc``, 862 rules, 3 h 57 min, run r12). These stand, each described where
+named:
 
-* The kit's extra DRC rules run in sign-off on the release 2.0 GDS
-  (signoff/mezdra_extra_rules.toml, ``--only drc``, r12). At this commit the run has
-  not ended.
 * One mutant survives the bench as in 1.0, a shift-only path that no bench run
   covers is covered by the scan flush instead, and draws with other seeds leave
   survivors in the withdraw logic that no test at the pins can catch

@@ -135,6 +135,6 @@ figures are marked as such. Area is the placed standard-cell area.
      - 0
      - 0.054 (sign-off)
      - 0
-     - 0; extra rules: running at this commit
+     - 0; extra rules in sign-off on 2.0: 0
      - 0.45
      - r12_release_2_0.rst

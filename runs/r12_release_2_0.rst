@@ -70,4 +70,41 @@ signoff/mezdra_extra_rules.toml is the release configuration with
 once the slew step had converged, at 20:30 UTC, beside the runs above. Since the
 clean checkout rebuilt the same layout, it checks the release's drawing.
 
-The run had not ended when this record was first written.
+The main rules, the density rules and the extra runset in six parts, each on one
+core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended after (min)
+     - markers
+   * - extra2
+     - 14
+     - 0
+   * - extra1
+     - 19
+     - 0
+   * - extra5
+     - 31
+     - 0
+   * - extra3
+     - 38
+     - 0
+   * - extra0
+     - 89
+     - 0
+   * - extra4
+     - 237
+     - 0
+
+The run ended after 3 hours 57 minutes (14,222 s)::
+
+  PASS  drc          3 of 3 items passed, 14222 s
+          note: not counted: 1430 markers inside black boxes, where a bond pad meets its I/O
+                cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+  deck    ran 862 KLayout rules, density; drc_violations 0
+
+PARTIAL is the verdict of a run with ``--only``. The kit's extra rules find nothing
+in the project's own drawing of release 2.0. The kit's SRAM, pads and bond pads are
+black boxes for sign-off, for these rules as for the main ones.
