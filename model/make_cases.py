@@ -457,6 +457,166 @@ wrong height. The dark pixels are invalid in the second scan.
     return scans
 
 
+# EDGE PEAKS
+
+def faulty_update(fault):
+    """update_pixel with one slip of a split state word.
+
+    "before" and "after" set that flag at every new peak, and "clear" keeps the fields
+    written at a peak, and both their flags, through frame 0.
+    """
+
+    def update(state, frame, sample):
+        if frame == 0:
+            cleared = model.PixelState(sample)
+            if fault == "clear":
+                for field in ("peak", "before", "after", "n", "d", "before_valid", "after_valid"):
+                    setattr(cleared, field, getattr(state, field))
+            return cleared
+
+        if frame >= 4:
+            n, d = model.five_frame_terms(state.samples, sample)
+            m = model.modulation(n, d)
+            if m > state.top:
+                state.before = state.previous
+                state.before_valid = state.previous_valid or fault == "before"
+                state.top = m
+                state.peak = frame - 2
+                state.n = n
+                state.d = d
+                state.after_pending = True
+                state.after_valid = fault == "after"
+            elif state.after_pending:
+                state.after = m
+                state.after_valid = True
+                state.after_pending = False
+            state.previous = m
+            state.previous_valid = True
+
+        state.samples = state.samples[1:] + [sample]
+        return state
+
+    return update
+
+
+def heights_with(update, stream):
+    original = model.update_pixel
+    model.update_pixel = update
+    try:
+        scans = model.Mezdra().run(stream.entries)
+    finally:
+        model.update_pixel = original
+    return [scan.heights for scan in scans]
+
+
+def pixel_state(pixel, frames, update=model.update_pixel):
+    state = model.PixelState()
+    for k in range(frames):
+        state = update(state, k, pixel.intensity(k, None))
+    return state
+
+
+def edge_group(centre, frames, threshold, count, rng):
+    """Noise-free pixels whose modulation peak lies exactly at centre, in ascending height."""
+    # A peak at c = 2 or F - 3 is taken only where the matching fault would give it a height.
+    fault = {2: "before", frames - 3: "after"}.get(centre)
+    update = faulty_update(fault) if fault else model.update_pixel
+    found = []
+    while len(found) < count:
+        envelope = centre + rng.uniform(-1.5, 1.5)
+        pixel = Pixel(envelope + rng.uniform(-2.0, 2.0), envelope=envelope, width=rng.uniform(3.0, 5.0),
+                      background=rng.uniform(420.0, 560.0), amplitude=rng.uniform(160.0, 300.0))
+        state = pixel_state(pixel, frames, update)
+        h8 = model.pixel_height(state, threshold)
+        if state.peak == centre and state.top >= 2 * threshold and h8 is not None:
+            found.append((h8, pixel))
+    found.sort(key=lambda item: item[0])
+    return [pixel for _, pixel in found]
+
+
+def edges():
+    frames = 10
+    threshold = 200
+    group = 32
+    centres = (2, 3, frames - 3, frames - 4)
+    rng = random.Random(1001)
+
+    # blocks of four groups, each valid group fenced by invalid ones
+    first = []
+    centre_of = []
+    for _ in range(PIXELS // (len(centres) * group)):
+        for centre in centres:
+            first += edge_group(centre, frames, threshold, group, rng)
+            centre_of += [centre] * group
+
+    band = range(512, 768)
+    second = [Pixel(3.3 + 0.4 * p / (PIXELS - 1), width=3.0, amplitude=200.0) for p in range(PIXELS)]
+    for p in band:
+        second[p] = Pixel(0.0, background=first[p].background, amplitude=0.0)
+
+    stream = CameraStream()
+    stream.packet([(FRAMES, frames), (THRESHOLD, threshold), START])
+    stream.scan(scan_lines(first, frames, seed=1002))
+    stream.wait()
+    stream.packet([(FRAMES, 8), (THRESHOLD, 0), START])
+    stream.scan(scan_lines(second, 8, seed=1003))
+    stream.wait()
+
+    scans = write_case("edges", stream, """
+Two noise-free scans, the second right behind the readout of the first with no
+reset between them.
+
+Scan 1 runs 10 frames with THRESHOLD = 200, so M is formed for c = 2 to 7. The line
+holds 16 blocks of 128 pixels, and each block has four groups of 32 pixels whose
+modulation peak lies exactly at c = 2, 3, 7 and 6, in that order. Every peak is at
+least twice THRESHOLD. A peak at c = 2 has no modulation before it and one at c = 7
+none after it, so these two groups are sent as 0xFFFFF. The peaks at c = 3 and 6
+take the first and the last M of the scan as their before and after values and give
+valid heights. Each valid group lies between two invalid ones and is sorted by
+height, so the window moves no pixel.
+
+Scan 2 runs 8 frames with THRESHOLD = 0 on a surface tilted from 3.3 to 3.7 frames.
+Pixels 512 to 767, two blocks of scan 1 with pixels of all four groups, have a
+constant intensity and so no peak, and must be invalid. If frame 0 left a peak field
+or flag of scan 1 in place, the pixels that were valid there would be sent with a
+height, because a top of 0 passes THRESHOLD = 0.
+
+In the reference model, a peak at c = 2 taken as valid, a peak at c = 7 taken as
+valid, and a frame 0 that keeps the peak fields each change the heights of one scan
+and leave the other as it is.
+""")
+    expect(len(scans) == 2, "edges needs two scans")
+    expect([(scan.frames, scan.threshold) for scan in scans] == [(frames, threshold), (8, 0)], "edges settings")
+
+    edge_scan, second_scan = scans
+    for p in range(PIXELS):
+        state = pixel_state(first[p], frames)
+        expect(state.peak == centre_of[p], f"edges pixel {p} peaks at {state.peak}")
+        expect(edge_scan.tops[p] >= 2 * threshold, f"edges pixel {p} too dim")
+        valid = centre_of[p] in (3, frames - 4)
+        expect((edge_scan.heights[p] != INVALID) == valid, f"edges pixel {p} validity")
+        if valid:
+            error = frames_of(edge_scan.heights[p]) - first[p].height
+            expect(abs((error + 2) % 4 - 2) < 0.05, f"edges pixel {p} off its phase")
+        expect(not moved(edge_scan, p), f"edges pixel {p} moved by the window")
+    expect({centre_of[p] for p in band} == set(centres), "band must hold every group")
+    for p in range(PIXELS):
+        expect((second_scan.heights[p] == INVALID) == (p in band), f"edges scan 2 pixel {p}")
+
+    # each slip must change the heights of its own scan and leave the other as it is
+    expected = [scan.heights for scan in scans]
+    for fault, index, pixels in (("before", 0, [p for p in range(PIXELS) if centre_of[p] == 2]),
+                                 ("after", 0, [p for p in range(PIXELS) if centre_of[p] == frames - 3]),
+                                 ("clear", 1, [p for p in band if centre_of[p] in (3, frames - 4)])):
+        faulty = heights_with(faulty_update(fault), stream)
+        expect(len(faulty) == 2 and faulty[1 - index] == expected[1 - index], f"fault {fault} outside its scan")
+        changed = [p for p in range(PIXELS) if faulty[index][p] != expected[index][p]]
+        expect(changed == pixels and all(faulty[index][p] != INVALID for p in pixels),
+               f"fault {fault} must give heights to exactly its {len(pixels)} pixels")
+        print(f"edges: fault {fault} gives heights to {len(changed)} invalid pixels of scan {index + 1}")
+    return scans
+
+
 def cam_reset():
     surface_1 = band(tilt(4.0, 6.0, width=4.0, noise=1.0), 700, 800, 80.0)
     surface_1 = band(surface_1, 800, 900, 50.0)
@@ -833,6 +993,7 @@ CASE_BUILDERS = {
     "window": window,
     "config": config,
     "second_dimmer": second_dimmer,
+    "edges": edges,
     "cam_reset": cam_reset,
     "core_reset": core_reset,
     "fifo_rate": fifo_rate,
