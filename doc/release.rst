@@ -73,25 +73,13 @@ Views
 The small views are committed in views/ (mezdra.lef, the three mezdra_CORNER.lib and
 the three mezdra_MODE.sdc) and the pad list is doc/pads.rst. The LEF, the SDCs and
 the pad list equal those of 1.0 and 1.1. The GDS, netlist, chain list and SPEF are
-build products in build/views, with these SHA-256 sums in r11:
+build products in build/views. Their SHA-256 sums from r11 are kept in
+doc/sums/release_2_0.csv, which the release-sums step of ``make signoff`` reads for
+the netlist and the chain list. The GDS is the filled one, with top cell mezdra.
 
-.. list-table::
+.. csv-table::
+   :file: sums/release_2_0.csv
    :header-rows: 1
-
-   * - file
-     - SHA-256
-   * - mezdra.gds (filled, top cell mezdra)
-     - af0a63a91bfebaa2f8bab64af744e465eddf297c54472aba6295100aab8af485
-   * - mezdra.v
-     - 46dede3505c7969dca993bf7f484b71e4d8a6eb9e9f2a762cefd6d0e42ff038d
-   * - mezdra_scan_chains.txt
-     - f0841b73c38cfdb45a2f9fcfb5310006a53229104e8e8791785ecdb051be5934
-   * - mezdra_slow_1p08V_125C.spef
-     - 9090bdaf36c15a91126dd087f348278c1cd872760826f8f682fa4c2791047d20
-   * - mezdra_typ_1p20V_25C.spef
-     - 45e5e39e27fb189242859a5698e73430490a9b4530ef797b29fd142454dfe8d3
-   * - mezdra_fast_1p32V_m40C.spef
-     - fc302f8b6535196860e66a7bb8fc66a2de97bdf42f3bca6389127fc2a1e751b1
 
 The GDS and the SPEF carry the time of writing, so another build gives the same
 netlist and chain list but other sums for these files.
@@ -181,21 +169,9 @@ eco-views`` built. The LEF and the SDCs equal 1.0's, and the timing models diffe
 from 1.0's only through the changed nets. The GDS, netlist and SPEF are build
 products in build/eco/withdraw/views, with these SHA-256 sums in r08:
 
-.. list-table::
+.. csv-table::
+   :file: sums/release_1_1.csv
    :header-rows: 1
-
-   * - file
-     - SHA-256
-   * - mezdra.gds (filled, top cell mezdra)
-     - 0ca81abbeb03e233b06b4f7f0523a0aa82d10c7abebff86235207c982ee703a0
-   * - mezdra.v
-     - a0e88111f8b474a7d69d33b37e11f4460d30bc5a62aa324956b8426b12d26b15
-   * - mezdra_slow_1p08V_125C.spef
-     - 24b32d949b2fb089abe1833d5085ddf155a16a2e5b1150e783b97e0b9e3344db
-   * - mezdra_typ_1p20V_25C.spef
-     - eef0ff19d28cf164d4c6aa123009e517dd74df4295ea861dc41fbecfa5ca9ffc
-   * - mezdra_fast_1p32V_m40C.spef
-     - 2b1a8e897f4baaa54378b04be97e2db59a1bcd155a53ce6e6cbb643176422329
 
 As for 1.0, the GDS and the SPEF carry the time of writing, so another build gives
 the same netlist but other sums for these files.
@@ -268,21 +244,9 @@ that ``make views`` built from the release layout:
 The GDS, netlist and SPEF are build products of ``make views`` (build/views), with
 these SHA-256 sums:
 
-.. list-table::
+.. csv-table::
+   :file: sums/release_1_0.csv
    :header-rows: 1
-
-   * - file
-     - SHA-256
-   * - mezdra.gds (filled, top cell mezdra)
-     - 15f3c8c08028b2169166b6a1a589d653e633331a3254045161c9488e7f4c9f21
-   * - mezdra.v
-     - 396134e5adc6da143418b5a0b815786e6b9303a8e2cbaa82faa470063e451bc4
-   * - mezdra_slow_1p08V_125C.spef
-     - 0f4844056e9fe05a3d667b146b2d925be20f0cd32fc608a7ec62245922bbda00
-   * - mezdra_typ_1p20V_25C.spef
-     - 8cf05b03b4f9651edbb5f716c708f7e15a565c37c2c5fa3783154914da7d5a43
-   * - mezdra_fast_1p32V_m40C.spef
-     - e23e13bbeeca82d88e14acb9114e94a0c3500255c50acc77d422a7fc3dc1352f
 
 The GDS carries the time of writing in its library and structure headers, and each
 SPEF in its ``*DATE`` line, so another build of the same commit gives the same

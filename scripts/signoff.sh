@@ -47,24 +47,14 @@ signoff_result() {
     grep -q "^SIGNOFF PASS" "build/signoff/$name.log"
 }
 
-# The rebuilt netlist must be the one that the newest release lists.
-release_netlist() {
-    local listed
-    listed=$(grep -A1 -- '- mezdra.v$' doc/release.rst | sed -n 's/^ *- \([0-9a-f]\{64\}\)$/\1/p' | head -1)
-    [[ -n $listed ]] || { echo "no SHA-256 of mezdra.v in doc/release.rst"; return 1; }
-    local built
-    built=$(sha256sum <"$results/6_final.v" | cut -d' ' -f1)
-    echo "listed $listed"
-    echo "built  $built"
-    [[ $listed == "$built" ]]
-}
-
 # SIGNOFF COMMAND
 mkdir -p build/signoff
 signoff_run mezdra "$flow" "$cores"
 
 step signoff signoff_result mezdra
-step netlist release_netlist
+# The handed-off netlist and chain list must be those that the release lists.
+step release-sums scripts/release_sums.sh "${RELEASE_SUMS:-doc/sums/release_2_0.csv}" \
+    mezdra.v="$results/6_final.v" mezdra_scan_chains.txt=build/views/mezdra_scan_chains.txt
 step occ make --no-print-directory occ FLOW_WORK="$flow" OCC_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
 step xcheck make --no-print-directory xcheck FLOW_WORK="$flow" XCHECK_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
 # The flush runs on the handed-off netlist and chain list.
