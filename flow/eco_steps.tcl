@@ -38,3 +38,24 @@ proc route_removed { step } {
     error "$step: $violations routing violations left"
   }
 }
+
+# Removes the wiring of every signal net on the given cells, so that
+# route_removed routes them again. Returns the number of nets.
+proc unroute_cells { insts } {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0 } {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [llength $nets]
+}

@@ -136,6 +136,13 @@ puts [format "tap window now:    setup %.3f hold %.3f (%s)" $setup $hold $curren
 lassign [sides $best] best_setup best_hold
 puts [format "tap window chosen: setup %.3f hold %.3f (%s)" $best_setup $best_hold $best]
 
+# With the current masters still the best and the sides apart, another round
+# would change nothing.
+if { abs($setup - $hold) > 0.05 && $best eq $current } {
+  error [format "tap: no choice of masters brings the window within 0.05 ns, best setup %.3f hold %.3f" \
+    $setup $hold]
+}
+
 set output [open $::env(TAP_CHOICE) w]
 puts $output [list [lmap cell $chain { get_full_name $cell }] $best \
   [expr { abs($setup - $hold) <= 0.05 }]]

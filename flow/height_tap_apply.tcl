@@ -43,22 +43,7 @@ place_alone $changed
 
 # ROUTING
 global_route -start_incremental
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0 } {
-      lappend nets $net
-    }
-  }
-}
-foreach net $nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "tap: [llength $nets] nets routed again"
+puts "tap: [unroute_cells $changed] nets routed again"
 route_removed tap
 
 write_db $::env(TAP_OUTPUT)

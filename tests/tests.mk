@@ -36,3 +36,11 @@ xcheck:
 scan-flush:
 	$(TESTS_PYTHON) $(TESTS_SOURCE)/scan/run_flush.py --out $(TESTS_OUT)/scan --jobs $(TESTS_JOBS) \
 	  --chains $(SCAN_CHAINS) $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--odb $(SCAN_ODB))
+
+# Flow steps on prepared databases that they cannot close. Each step must stop.
+STEP_FAULTS_THREADS ?= 4
+.PHONY: step-faults
+step-faults:
+	$(TESTS_SOURCE)/step_faults.sh $(TESTS_OUT)/step_faults $(FLOW_RESULTS) \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk \
+	  MEZDRA_RTL=$(abspath $(MEZDRA_RTL)) MEZDRA_SDC=$(abspath $(MEZDRA_SDC)) NUM_CORES=$(STEP_FAULTS_THREADS)
