@@ -987,6 +987,164 @@ release 1.0 ignores it, and every other withdraw changes nothing.
     return scans
 
 
+# FRINGE ORDER AT ITS BOUNDARY
+def order_terms(samples, threshold):
+    """Fit terms of a valid pixel and the distance of its order sum from the nearest boundary."""
+    state = model.PixelState()
+    for frame, sample in enumerate(samples):
+        state = model.update_pixel(state, frame, sample)
+    if model.pixel_height(state, threshold) is None:
+        return None
+    d8 = model.fit_fraction(state.before, state.top, state.after)
+    psi8 = model.phase_height(state.peak, model.cordic_phase(state.n, state.d))
+    edge = (256 * state.peak + d8 - psi8 + 1024) % 1024 - 512
+    return dict(peak=state.peak, d8=d8, psi8=psi8, top=state.top, edge=edge,
+                den=2 * (2 * state.top - state.before - state.after))
+
+
+def edge_pool(frames, threshold, rng, fringes, randoms, reach):
+    """Candidates by edge value, each list holding (kind, samples, terms)."""
+    pool = {edge: [] for edge in range(-reach, reach)}
+
+    def add(source, samples):
+        terms = order_terms(samples, threshold)
+        if terms is not None and terms["edge"] in pool:
+            kind = (source, bool(terms["den"] & 1024), terms["d8"] < 0)
+            pool[terms["edge"]].append((kind, samples, terms))
+
+    for _ in range(fringes):
+        height = rng.uniform(2.0, 5.0)
+        amplitude = rng.uniform(300.0, 511.0)
+        pixel = Pixel(height, background=rng.uniform(amplitude, 1022.0 - amplitude), amplitude=amplitude,
+                      width=rng.uniform(1.0, 2.5), envelope=height + 2.0 + rng.uniform(-0.5, 0.5))
+        add("fringe", [pixel.intensity(k, None) for k in range(frames)])
+    for _ in range(randoms):
+        add("random", [rng.randrange(1024) for _ in range(frames)])
+    return pool
+
+
+def fringe_order():
+    frames = 10
+    threshold = 16
+    reach = 48
+    rng = random.Random(1101)
+    pool = edge_pool(frames, threshold, rng, 30000, 150000, reach)
+    kinds = [(source, wide, negative) for source in ("fringe", "random") for wide in (True, False)
+             for negative in (True, False)]
+
+    # every third pixel valid, eight edge values at the boundary taken most often
+    slots = list(range(0, PIXELS, 3))
+    chosen = []
+    turn = 0
+    while len(chosen) < len(slots):
+        for edge in range(-reach, reach):
+            if len(chosen) == len(slots) or (abs(2 * edge + 1) > 8 and turn >= 6):
+                continue
+            for step in range(len(kinds)):
+                kind = kinds[(turn + edge + step) % len(kinds)]
+                match = [entry for entry in pool[edge] if entry[0] == kind]
+                if match:
+                    pool[edge].remove(match[0])
+                    chosen.append(match[0])
+                    break
+        turn += 1
+    rng.shuffle(chosen)
+
+    samples = [[rng.randrange(1024)] * frames for _ in range(PIXELS)]
+    for p, (_, pixel_samples, _) in zip(slots, chosen):
+        samples[p] = pixel_samples
+    lines = [[samples[p][k] for p in range(PIXELS)] for k in range(frames)]
+
+    stream = CameraStream()
+    stream.packet([(FRAMES, frames), (THRESHOLD, threshold), START])
+    stream.scan(lines)
+    stream.wait()
+
+    scans = write_case("fringe_order", stream, """
+One noise-free scan of 10 frames with THRESHOLD = 16 in which every valid pixel
+sits close to a boundary of the fringe order, where the fraction d8 alone decides
+the order. Every third pixel (0, 3, ... 2046) is valid and the two pixels on each
+side of it have constant samples and no peak, so each window holds one height and
+a wrong order cannot be corrected.
+
+- The order sum 256 c + d8 - psi8 + 512 of every valid pixel lies within 48 of a
+  multiple of 1,024, each distance below and above the boundary several times and
+  the eight nearest ones about twenty times. A change of d8 by one step, or a wrong
+  bit in psi8 or in the sum, moves such pixels by a whole fringe.
+- Half of the valid pixels are fringes with a Gaussian envelope 1.5 to 2.5 frames
+  off the phase height (width 1.0 to 2.5 frames), and half have random samples.
+  Gaussian envelopes keep |den| below 1,024 this close to the boundary, so the
+  random samples are there to reach |den| of 1,024 to 2,047 and use bit 10 of
+  the divisor.
+- Both signs of d8, and peak modulations with bit 7 clear and set, are spread
+  over all distances. The pixels are shuffled, so the readout pipeline holds
+  unrelated pixels and constant ones side by side.
+""")
+    expect(len(scans) == 1, "fringe_order needs one scan")
+    scan = scans[0]
+    terms = [terms for _, _, terms in chosen]
+    for p in range(PIXELS):
+        if p % 3:
+            expect(scan.heights[p] == INVALID, f"fringe_order pixel {p} must be invalid")
+        else:
+            expect(scan.raw[p] is not None and scan.heights[p] == scan.raw[p], f"fringe_order pixel {p} moved")
+
+    # heights on both sides of the boundary: d8 one or eight steps off changes the order
+    def flipped(step):
+        return sum(model.fringe_height(t["peak"], t["d8"] + step, t["psi8"])
+                   != model.fringe_height(t["peak"], t["d8"], t["psi8"]) for t in terms)
+
+    for step, least in ((1, 15), (-1, 15), (8, 100), (-8, 100)):
+        expect(flipped(step) >= least, f"{flipped(step)} pixels change order with d8 moved by {step}")
+
+    near = [t for t in terms if abs(2 * t["edge"] + 1) < 32]
+    wide = [t for t in near if t["den"] & 1024]
+    expect(len(wide) >= 50 and min(sum(t["d8"] < 0 for t in wide), sum(t["d8"] > 0 for t in wide)) >= 15,
+           "|den| with bit 10 set at the boundary, both signs")
+    expect(sum(not t["top"] & 128 for t in near) >= 50, "peak modulation with bit 7 clear at the boundary")
+    expect(min(sum(t["psi8"] >> 5 & 1 == bit for t in near) for bit in (0, 1)) >= 50, "psi8 bit 5 both ways")
+    return scans
+
+
+# LINES BACK TO BACK
+def line_joint():
+    frames = 8
+    joint = 5
+    pixels = tilt(3.4, 4.0, width=3.0, amplitude=200.0, noise=0.5)
+    ends = (Pixel(3.8, width=2.0, amplitude=300.0), Pixel(3.3, width=2.5, amplitude=250.0),
+            Pixel(3.2, width=2.0, amplitude=280.0), Pixel(3.7, width=3.0, amplitude=220.0))
+    for p in range(8):
+        pixels[p] = ends[2 + p % 2]
+        pixels[PIXELS - 8 + p] = ends[p % 2]
+    lines = scan_lines(pixels, frames, seed=1201)
+
+    stream = CameraStream()
+    stream.packet([(FRAMES, frames), (THRESHOLD, 16), START])
+    stream.scan(lines)
+    stream.wait()
+
+    scans = write_case("line_joint", stream, f"""
+One scan of 8 frames with THRESHOLD = 16 on a surface tilted from 3.4 to 4.0 frames
+with 0.5 LSB noise, made to be played with the lines of frames {joint} and {joint + 1} back
+to back. The last four words of frame {joint} are equal, and so are the first four words
+of frame {joint + 1}, so that each group can be captured four times in one capture window.
+Pixels 2040 to 2047 and 0 to 7 are noise-free, the even ones at 3.8 and 3.2 frames
+and the odd ones at 3.3 and 3.7 frames. The even pixels 2040 to 2046 have their
+peak at c = 3, so the lane takes their peak index in frame {joint}, right before the
+words of frame {joint + 1} reach it.
+""")
+    expect(len(scans) == 1, "line_joint needs one scan")
+    for frame in (joint, joint + 1):
+        first = 0 if frame > joint else PIXELS - 8
+        words = {(lines[frame][p + 1] << 10) | lines[frame][p] for p in range(first, first + 8, 2)}
+        expect(len(words) == 1, f"line_joint: four equal words in line {frame}")
+    expect(pixel_state(ends[0], frames).peak == joint - 2, "line_joint: peak at c = 3")
+    scan = scans[0]
+    expect(all(height != INVALID for height in scan.heights[PIXELS - 8:] + scan.heights[:8]), "line_joint ends valid")
+    expect(sum(height != INVALID for height in scan.heights) > 1900, "line_joint mostly valid")
+    return scans
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "quarter": quarter,
@@ -998,6 +1156,8 @@ CASE_BUILDERS = {
     "core_reset": core_reset,
     "fifo_rate": fifo_rate,
     "withdraw": withdraw,
+    "fringe_order": fringe_order,
+    "line_joint": line_joint,
 }
 
 
