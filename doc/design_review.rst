@@ -271,3 +271,116 @@ minimum at fast, which comes from the 0.26 ns clock offset to lane 1 and the hol
 repair margin, not from the length of the hop, so the restitch was taken out of the
 plan. The height-window arithmetic, the read path with the lead kept, the withdraw
 term against 1.1's gates and the outline were read and found sound.
+
+Review of release 1.1
+---------------------
+
+These cases come from a reading of the repository at commit 2f72a8b and from one
+clean-checkout ``make signoff`` of it; nothing else was run for the reading. Each row
+ends with its resolution. Three of them were left half done by release 2.0 and were
+finished with the review of release 2.0 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - failing case
+     - fix and result
+     - covered by
+   * - X1
+     - The kit's extra rules had run on release 1.0's layout only, while release 1.1's GDS is the part handed off. That its 12 changed nets pass the main rules is an argument, not a run.
+     - Fixed. Sign-off with the extra rules on (signoff/mezdra_extra_rules.toml, built for the 1.1 layout, ``--only drc``) passed on the 1.1 GDS with 0 markers, 862 rules, in 4 h 20 min.
+     - sign-off drc with the extra rules on the 1.1 GDS (r09)
+   * - X2
+     - second_dimmer ran in the 1.1 configuration as an extra bench on the RTL only. Sign-off does not count an extra bench at a release, so no netlist of 1.1 ran the readout arithmetic case.
+     - Fixed in release 2.0. The configuration has no extra bench, and the quarter run plays second_dimmer right after its own case, so sign-off's gate-level runs cover it on files.synth and on the final netlist.
+     - sign-off bench and gatesim, 24 netlist runs (r11, r12)
+   * - X3
+     - The withdraw survivors were set aside by reasoning. Sign-off replaces a mutant that a proof shows to change no output, so the record must say whether the proof was undecided, and for which seed.
+     - Not fixed in release 2.0, whose notes named the survivors without mutant, seed or verdict (Z3). Resolved with Z3.
+     - sign-off mutants with the seeds named under Z3 (r13)
+   * - X4
+     - The plan derived the SRAM clock lead from the read path alone and never named the SRAM's input hold (0.85 to 1.03 ns on A_DIN at slow), which the same lead pays for. A later trim of the lead for skew would break hold at about 350 write-port pins.
+     - Partly fixed in release 2.0: make clock-tree gives each SRAM's input hold slack and read slack beside its lead, and the 2.0 summary of the plan names the input hold, but the section "SRAM read path" still derived the lead from the read path (Z6). Fixed with Z6.
+     - make clock-tree; plan, section "SRAM read path"
+   * - X5
+     - V3 stayed open in 1.1. The height window was 0.30 ns out of balance, and its hold at slow in capture, 0.055 ns, was the design's worst slack.
+     - Fixed in release 2.0. The tap step closes the window on the routed layout: sign-off reads 0.198 ns before the edge and 0.238 ns after it.
+     - the tap step's report; sign-off slack on the height ports (r11, r12)
+   * - X6
+     - The clean-checkout run of 2f72a8b reproduced both releases, but the release-netlist step failed, so the commit's make signoff ended "15 passed, 1 failed" against the README's 16 of 16, taken from c965d02. The step took the first SHA-256 under mezdra.v in doc/release.rst, which then belonged to 1.1.
+     - Not fixed in release 2.0: the step still read the release notes and passed only because the 2.0 section came first (Z2). Fixed with Z2. The README's figures name the run and the commit that they come from.
+     - make signoff, release-sums step, and its failing run (r13)
+
+Review of release 2.0
+---------------------
+
+These cases come from a reading of the repository at commit 115faaa and from one
+clean-checkout ``make signoff`` of it (build/ empty, 15 cores, 79 minutes), which
+gave SIGNOFF PASS with 31 checks, 8 of 8 own steps, the final netlist equal to its
+listed sum, and the README's figures. Nothing else was run for the reading. Release
+2.0's layout and GDS stay as they are, so Z4 waits for the next layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - failing case
+     - fix and result
+     - covered by
+   * - Z1
+     - The findings of the release 1.1 reading (X1 to X6) had no table with their results, so a reader could not tell which were fixed.
+     - Fixed. The X table above gives each its result.
+     - this document
+   * - Z2
+     - X6 was not fixed. The release-netlist step still took the first SHA-256 under "mezdra.v" in doc/release.rst. It passed only because the 2.0 section came first, and it would break again when a section moved or the notes quoted another netlist.
+     - Fixed. Each release's sums are a data file (doc/sums/release_1_0.csv, release_1_1.csv, release_2_0.csv) that the release notes quote as a table. The release-sums step of make signoff (scripts/release_sums.sh) reads the current release's file, fails on a line that it cannot parse, and compares the netlist and the chain list. It failed as it must on tests/cases/release_sums_wrong.csv, which lists 1.1's netlist sum for mezdra.v.
+     - make signoff, release-sums step; its failing run (r13)
+   * - Z3
+     - X3 was not fixed. tb/README.rst said that draws with other seeds leave survivors in the withdraw logic, with no mutant, seed or proof verdict, so nobody could repeat them or tell an undecided proof from a missing test.
+     - Fixed. Draws with seeds 2 to 5 left 27 survivors, and seed 4 fell below the bar with 24 of 30. Three new cases (edges, fringe_order at the fringe-order boundary, line_joint with two lines back to back) and a run with scan_clk parked high now catch nine of them, and seed 4 passes. The other 18, the two withdraw survivors among them, change no output in any use that the interface note allows. tb/README.rst lists each with its seed, mutant, sign-off's proof verdict (12 not equivalent through the scan pins, 6 undecided) and the reason. The default draw keeps its one survivor in the CORDIC.
+     - sign-off mutants with seeds 2 to 5 (r13)
+   * - Z4
+     - The clock-pin slew step buffers a lane 1 register after routing, because one leaf net of the tree, driven by a buf_16, reaches two loads 435 and 594 um away across the lane channel. The buffer delays that register, which makes the scan hop into it the chip's worst hold, 0.054 ns at fast. The cause is the tree build's leaf clustering, not the pin.
+     - Still open, listed in the README and the release notes. It needs a new layout. In the next one the tree build keeps each leaf net inside its cluster (a bound on the cluster's diameter or the leaf's wire length), so no leaf crosses a channel, and the slew step stays as a guard that should then find nothing.
+     - make clock-tree, the slew step's report, and sign-off clocks and slack on the next layout
+   * - Z5
+     - The tap and slew steps stop the flow when they cannot close, but neither had been seen to fail on a bad input. A step that is never seen to fail cannot be trusted to guard the next layout.
+     - Fixed. make step-faults prepares two databases from the flow's own and runs each step on its copy. With the hgt_clk pad swapped to the kit's 4 mA cell, the tap step stopped in its second round with "no choice of masters brings the window within 0.05 ns" (best setup 1.730 ns, hold -3.326 ns). With two loads of one clock net moved to the core's edges, the slew step buffered them and stopped with three pins still at 0.27 to 0.28 ns. The target passes only when both steps stop for that reason.
+     - make step-faults (r13)
+   * - Z6
+     - X4 was only partly fixed. The plan's section "SRAM read path" still derived the lead from the read path alone, and the SRAM input hold appeared only in the 2.0 summary.
+     - Fixed. The section derives the lead from the read path and the input hold, and gives the clock-tree report's lead, input hold slack and read slack at slow and fast.
+     - plan, section "SRAM read path"; make clock-tree
+
+Review of the release 2.1 plan
+------------------------------
+
+These cases come from a reading of the release 2.1 plan (plan, section "Release
+2.1") against the requirements, the lane, the SRAM
+wrapper, the readout, the model, the kit's SRAM Liberty and models, and release 2.0's
+sign-off outputs, with a few seconds of the model over the committed cases. The plan
+was fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - failing case
+     - fix and result
+     - covered by
+   * - P1
+     - About 510 registers fewer (about 32,000 um2 of cells) take the utilization from 52.17% to about 51.5 to 51.6%, at or below the edge of the outline check's 52% +/- 0.5 points, while the plan kept the die and claimed every target held.
+     - Fixed in the plan, open until the 2.1 layout. Area joins the estimate. The die, pads and bond plan stay while the placed utilization is inside the band. Below it, the outline is recomputed by the rule used at RTL freeze at the same pad pitch, and the integration notes give the package team the new die and pad positions. No cells are added to hold the figure.
+     - make outline on the 2.1 layout; sign-off goals
+   * - P2
+     - The cases had no pixel with a peak above THRESHOLD at c = 2 or c = F - 3, and no scan at THRESHOLD 0, so a before-valid taken from frame 4 instead of frame 5, or a cold word left uncleared at frame 0, would give other heights that no run sees. Locking the bench as it stood would have locked that gap.
+     - Fixed. The quarter run plays the edges case after second_dimmer: peaks at c = 2, 3, F - 4 and F - 3 above THRESHOLD, then a scan at THRESHOLD 0 over pixels that peaked before and have no modulation. It passes on the 2.0 RTL, files.synth and the 2.0 final netlist. Three edits of the lane on copies of the 2.0 RTL (before-valid at c = 2, after-valid at c = F - 3, peak fields kept through frame 0) each fail the quarter run at the scan meant for them. The fringe_order case, added for Z3, also shows a fraction d8 one step off, as a wrong Mb or Mf would give, in pixels whose fringe order it decides.
+     - the edges case in the quarter run, on the RTL, files.synth and the 2.0 final netlist; each fault seen to fail (r13)
+   * - P3
+     - The estimate counted accesses, while sign-off weights each conditional power entry of the macro by the product of its pins' duties. Release 2.0's 69.1 mW is 26.0 uJ by that rule, not 28.9, and the 2.1 figure depends on how the port enables are wired.
+     - Fixed in the plan, open until the 2.1 layout. The plan estimates both ways and keeps the wiring (MEN with WEN on port A, MEN with REN on port B). make sram-access will report the access-count energy beside sign-off's figure.
+     - make sram-access; sign-off power on the 2.1 layout

@@ -486,7 +486,45 @@ SRAM read path
 Each SRAM read data bit goes straight into a capture register within 100 um of its
 pin. Clock to B_DOUT is 7.6 ns at the slow corner, so with derate, uncertainty and
 the scan register's setup about 1.3 ns of the 10 ns period remains for wire and
-skew. The SRAM clock pin must not arrive later than its capture registers.
+skew. The SRAM clock pin must therefore not arrive later than its capture registers,
+and any lead that it has on them adds to the read slack.
+
+The same lead pays for the SRAM's input hold. The write data, write address and read
+address come from registers on the lane's register tree, clocked with the capture
+registers. The kit gives the macro an input hold of 0.85 to 1.03 ns on A_DIN and 0.67
+to 0.85 ns on the address pins at slow, and 0.25 to 0.40 ns at fast, while a register's
+clock to Q is near 0.5 ns. With the SRAM clock pin level with its registers, about
+350 write-port pins of the design miss hold by roughly 0.4 ns at slow in every mode.
+The lead must therefore be at least the input hold less the clock to Q, about 0.5 ns
+at slow, which also gives the read path that much more. Above, it is bounded by the
+write port's setup, which has about 5 ns to spare, and by the spread over every
+core_clk sink, which the integration notes give. We keep a lead of 0.6 to 0.8 ns at
+slow, built by driving the SRAM clock pins ahead of the register tree at each lane
+gate (Clock trees).
+
+make clock-tree reports each SRAM's lead on its capture registers with the worst
+input hold slack over its pins and its read slack. On release 2.0 (r11) the range
+over the eight SRAMs in func mode is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lead, ns
+     - input hold slack, ns
+     - read slack, ns
+   * - slow
+     - 0.59 to 0.70
+     - 0.35 to 0.47
+     - 1.91 to 2.07
+   * - fast
+     - 0.28 to 0.35
+     - 0.18 to 0.24
+     - 6.87 to 6.96
+
+The input hold slack bounds any later trim of the lead. Trimmed by more than 0.35 ns
+at slow, the lead would leave the write port of lane 1's second SRAM short of hold,
+whatever it gained on skew.
 
 Floorplan
 ---------
@@ -718,3 +756,43 @@ describes 2.0.
 * Extra rules. Sign-off runs the kit's extra rules (signoff/mezdra_extra_rules.toml,
   --only drc, about four hours) on the final filled GDS, once the tap step has
   converged.
+
+Release 2.1
+-----------
+
+Release 2.0 draws 104.8 mW on the workload at the typical corner, and the SRAM
+macros take 69.1 mW of it, because each lane reads and writes all four of its SRAMs
+for every pixel in every frame. Most of the state word changes only at a new
+envelope peak. Release 2.1 keeps the function, pins, outline and SRAM placement of
+2.0 and is to cut the workload's power by at least 20%, to at most 83.8 mW.
+
+* Hot and cold words. SRAMs 0 and 1 of each lane hold the hot word: the four
+  samples, the peak modulation Ma and the previous modulation. SRAMs 2 and 3 hold
+  the cold word: the peak index, Mb, Mf, N, D, before-valid and after-valid.
+  Previous-valid follows from the frame number and after-pending is coded as 4095
+  in the previous-modulation field, which M never reaches.
+* Access. Frame 0 writes both words without reading them. The hot word is read and
+  written in every later frame. The cold word is written only at a new peak and in
+  the frame after one (Mf and after-valid only, under the bit mask), and it is read
+  only by the readout, which receives the same record as in 2.0.
+* Power. Counted by access with the kit's energies, the SRAMs fall from about 28.9
+  to 18.6 uJ per workload. Sign-off weights each conditional power entry of the
+  macro by the product of its pins' duties instead, which gives about 38 mW for the
+  SRAMs and about 71 mW for the chip with each port's enables on one net (MEN with
+  WEN on port A, MEN with REN on port B). We expect 71 to 80 mW and record both
+  figures. make sram-access counts every port's enabled cycles over a bench run on
+  the RTL and the final netlist against the model's counts, and fails on a cold-word
+  read during a scan.
+* Area and outline. About 510 registers leave the pipeline, so the utilization
+  falls from 52.17% to about 51.5%. The die and the pads stay while the placed
+  utilization is inside the outline check's band. Below it, the outline is
+  recomputed by the rule of RTL freeze at the same pad pitch, and no cells are added
+  to hold the figure.
+* Function. The bench and its cases are locked for this release, and rtl/ is not.
+  Before the lock, the bench gained the edges case, whose scans find a before-valid
+  or after-valid decided at the wrong frame and a cold word not cleared at frame 0,
+  and the fringe_order case, in which a fraction one step off, as a wrong Mb or Mf
+  gives, changes a height (testbench notes).
+* Layout. As in 2.0, except that the tree build keeps each leaf net inside its
+  cluster, so that no leaf crosses a lane channel and the slew step finds nothing.
+  The kit's extra rules run on the final 2.1 GDS.

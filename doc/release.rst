@@ -84,6 +84,25 @@ the netlist and the chain list. The GDS is the filled one, with top cell mezdra.
 The GDS and the SPEF carry the time of writing, so another build gives the same
 netlist and chain list but other sums for these files.
 
+Bench and checks after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's RTL, layout, GDS and views are unchanged. Later commits added to the
+bench and to the own checks only:
+
+* The quarter run plays the edges case: peaks at the first two and the last two
+  centres of a scan, and a scan at THRESHOLD 0 right behind a bright one. Each of
+  three edits of the lane that these scans are meant for fails the run.
+* The fifo_rate run parks scan_clk high and plays the fringe_order case, whose
+  isolated pixels lie at the fringe-order boundary. The test_mode run plays the
+  line_joint case with two lines back to back. With these, mutant draws with seeds 2
+  to 5 pass the bars, and the survivors that remain change no output in any legal
+  use (tb/README.rst).
+* The sums above are the data file doc/sums/release_2_0.csv, which the release-sums
+  step of ``make signoff`` reads.
+* ``make step-faults`` shows the tap and slew steps stopping on databases that they
+  cannot close.
+
 Open items
 ~~~~~~~~~~
 
@@ -92,14 +111,14 @@ signoff/pending is empty. The kit's extra DRC rules passed in sign-off on the re
 ``--only drc``, 862 rules, 3 h 57 min, run r12). These stand, each described where
 named:
 
-* One mutant survives the bench as in 1.0, a shift-only path that no bench run
-  covers is covered by the scan flush instead, and draws with other seeds leave
-  survivors in the withdraw logic that no test at the pins can catch
-  (tb/README.rst).
+* One mutant of the default draw survives, in the CORDIC, and draws with other seeds
+  leave 18 survivors that change no output in any use that the interface note
+  allows (tb/README.rst).
 * The slew step delays the buffered pin by about 0.1 ns at slow and does not check
   the skew itself. The clock-tree report and sign-off judge it after: core_clk skew
   is 0.572 ns at slow against 0.6, and the scan hop into that register has the
-  chip's smallest hold, 0.054 ns at fast.
+  chip's smallest hold, 0.054 ns at fast. Its cause, a leaf net of the tree across
+  the lane channel, needs a new layout (design review, Z4).
 
 Release 1.1
 -----------
@@ -189,7 +208,9 @@ signoff/pending is empty. These stand, each described where named:
   tap moves cells, so it waits for a new base layout (doc/design_review.rst, V3).
 * One mutant survives the bench as in 1.0, and draws with other seeds leave
   survivors in the withdraw logic that no test at the pins can catch
-  (build/eco/withdraw/tb/README.rst after ``make eco-sources``, and r07).
+  (build/eco/withdraw/tb/README.rst after ``make eco-sources``, and r07). Release
+  2.0's bench lists each survivor of other draws with its seed, proof verdict and
+  reason (tb/README.rst, r13).
 * The bench holds twelve runs, so second_dimmer runs on the 1.1 RTL but not on its
   netlists (r07). Release 2.0's bench plays it behind the quarter case, on every
   netlist.
