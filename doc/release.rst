@@ -103,6 +103,10 @@ bench and to the own checks only:
 * ``make step-faults`` shows the tap and slew steps stopping on databases that they
   cannot close.
 
+A clean checkout of commit 5fddd6c, the last of these, rebuilt the same netlist and
+chain list and gave SIGNOFF PASS with 31 checks and 8 of 8 own steps in 51 minutes
+(run r13).
+
 Open items
 ~~~~~~~~~~
 

@@ -138,3 +138,13 @@ figures are marked as such. Area is the placed standard-cell area.
      - 0; extra rules in sign-off on 2.0: 0
      - 0.45
      - r12_release_2_0.rst
+   * - r13
+     - 0e72f42 to 5fddd6c
+     - bench edge scans, fringe-order and line-joint cases, other mutant draws, failing runs of the release-sums, tap and slew steps; release 2.0 from a clean checkout
+     - 0.198 (sign-off, same layout as r11)
+     - 0
+     - 0.054 (sign-off)
+     - 0
+     - 0
+     - 0.45
+     - r13_bench_edges.rst
