@@ -114,54 +114,185 @@ Frames are counted from 0 in a scan, and I[k] is a pixel's sample in frame k. At
 frame k the lane reads the stored samples I[k-4] to I[k-1] and forms
 
 * N = 2 (I[k-3] - I[k-1]) and D = 2 I[k-2] - I[k-4] - I[k], both 12-bit signed;
-* M = max(abs(N), abs(D)) + floor(min(abs(N), abs(D)) / 2), 12-bit unsigned, at most
-  3,069.
+* M = max(abs(N), abs(D)) + floor(min(abs(N), abs(D)) / 2), 12-bit unsigned.
 
-M belongs to frame c = k - 2, the centre of the five samples. Frames 0 to 3 only store
-samples. Frame 0 writes the whole 128-bit word: its sample, zero in every other
-sample, modulation and peak field, and all flags cleared. Nothing survives from an
-earlier scan or from the SRAM's power-up contents.
+With 10-bit samples abs(N) and abs(D) are at most 2,046, so M is at most
+2,046 + 1,023 = 3,069. M belongs to frame c = k - 2, the centre of the five samples.
+Frames 0 to 3 only store samples.
 
-.. list-table::
+A pixel owns one address in the four SRAMs of its lane, so its state has 128 bits.
+We split them into a hot word in SRAMs 0 and 1, which changes in every frame, and a
+cold word in SRAMs 2 and 3, which is written only in frame 0, at a new peak and in
+the frame after a peak. SRAM 0 holds hot bits 31:0 and SRAM 1 hot bits 63:32. SRAM 2
+holds cold bits 31:0 and SRAM 3 cold bits 63:32.
+
+.. list-table:: Hot word
    :header-rows: 1
 
-   * - field
-     - bits
-     - content
-   * - samples
-     - 4 x 10
-     - I[k-3] to I[k] after the write of frame k
-   * - previous modulation
-     - 12
-     - M of the previous frame
-   * - peak index
-     - 12
-     - c of the peak
-   * - modulation before, at and after the peak
-     - 3 x 12
-     - Mb, Ma, Mf
-   * - N and D at the peak
-     - 2 x 12
-     - signed
-   * - flags
-     - 4
-     - previous valid, before valid, after pending, after valid
-   * - total
-     - 128
-     -
+   * - bits
+     - field
+   * - 9:0
+     - sample I[k] of the last frame written
+   * - 19:10
+     - I[k-1]
+   * - 29:20
+     - I[k-2]
+   * - 39:30
+     - I[k-3]
+   * - 51:40
+     - previous modulation, or 4,095 for after pending
+   * - 63:52
+     - peak modulation Ma
 
-From frame 4 on, the lane updates the state in this order:
+.. list-table:: Cold word
+   :header-rows: 1
 
-#. If M > Ma, the frame is a new peak: Mb takes the previous modulation, before valid
-   takes previous valid, Ma takes M, the peak index takes c, N and D are stored,
-   after pending is set and after valid is cleared.
-#. Otherwise, if after pending is set, Mf takes M, after valid is set and after
-   pending is cleared.
-#. The previous modulation takes M and previous valid is set.
+   * - cold bits
+     - SRAM bits
+     - field
+   * - 11:0
+     - SRAM 2, 11:0
+     - peak index c
+   * - 23:12
+     - SRAM 2, 23:12
+     - modulation before the peak Mb
+   * - 35:24
+     - SRAM 2, 31:24 (N[7:0]) and SRAM 3, 3:0 (N[11:8])
+     - N at the peak, signed
+   * - 47:36
+     - SRAM 3, 15:4
+     - D at the peak, signed
+   * - 59:48
+     - SRAM 3, 27:16
+     - modulation after the peak Mf
+   * - 60
+     - SRAM 3, 28
+     - before valid
+   * - 61
+     - SRAM 3, 29
+     - after valid
+   * - 63:62
+     - SRAM 3, 31:30
+     - unused, written 0
+
+Two flags of the 2.0 record are not stored. Previous valid is true from frame 5 on,
+because the first modulation is formed in frame 4. After pending is coded as 4,095
+(0xFFF) in the previous-modulation field, a value that M never reaches. A frame with
+after pending follows a new peak whose M went into Ma, so the true previous
+modulation is Ma when the field holds 4,095 and the field itself otherwise.
+
+Frame 0 writes both words without reading them. The hot word takes the sample at
+bits 9:0 and zero in every other bit, and the cold word is written as zeros. Nothing
+survives from an earlier scan or from the SRAM's power-up contents. In every later
+frame the hot word is read, its samples move up by one place and I[k] enters at bits
+9:0. Frames 1 to 3 write the previous modulation and Ma back unchanged, as 0. From
+frame 4 on, the lane updates the state in this order:
+
+#. If M > Ma, the frame is a new peak. The cold word takes c, Mb = the true previous
+   modulation, N, D, before valid = (k >= 5) and after valid = 0, and Mf keeps its
+   value. The hot word takes Ma = M and 4,095 in the previous-modulation field.
+#. Otherwise, if the field holds 4,095, the cold word takes Mf = M and after valid =
+   1, and the hot word takes M as previous modulation.
+#. Otherwise the hot word takes M as previous modulation.
 
 Ma starts at 0, so a pixel with no fringe (M = 0 in every frame) never has a peak.
-Because the previous modulation never exceeds the old peak, every state word holds
+Because the previous modulation never exceeds the old peak, every state holds
 Mb < Ma and Mf <= Ma, and the readout relies on it.
+
+SRAM access
+~~~~~~~~~~~
+
+Port A writes and port B reads. Each port has one enable net (A_MEN with A_WEN,
+B_MEN with B_REN), and port A writes only the bits set in its mask A_BM. Every entry
+in the table is one enabled cycle of that port, and the number in parentheses is
+the count of A_BM bits at 1. The cold word is never read during a scan.
+
+.. list-table:: Accesses per pixel
+   :header-rows: 1
+
+   * - frame k
+     - SRAMs 0 and 1, each
+     - SRAM 2
+     - SRAM 3
+   * - 0
+     - A (32)
+     - A (32)
+     - A (32)
+   * - 1 to 3
+     - B, A (32)
+     -
+     -
+   * - 4 on, new peak
+     - B, A (32)
+     - A (32)
+     - A (20, every bit but Mf)
+   * - 4 on, after pending and no new peak
+     - B, A (32)
+     -
+     - A (13, Mf and after valid)
+   * - 4 on, otherwise
+     - B, A (32)
+     -
+     -
+   * - readout
+     - B
+     - B
+     - B
+
+The readout reads all four SRAMs of a lane once per pixel. The lane rebuilds the
+128-bit record of release 2.0 from the two words, so the readout arithmetic is
+unchanged.
+
+.. list-table:: Readout record
+   :header-rows: 1
+
+   * - record bits
+     - field
+     - source
+   * - 39:0
+     - I[k] at 9:0 to I[k-3] at 39:30
+     - hot 39:0
+   * - 51:40
+     - previous modulation
+     - hot 51:40, or Ma when that field holds 4,095
+   * - 63:52
+     - c
+     - cold 11:0
+   * - 75:64
+     - Mb
+     - cold 23:12
+   * - 87:76
+     - Ma
+     - hot 63:52
+   * - 99:88
+     - Mf
+     - cold 59:48
+   * - 111:100
+     - N
+     - cold 35:24
+   * - 123:112
+     - D
+     - cold 47:36
+   * - 124
+     - previous valid
+     - 1, because FRAMES is at least 8
+   * - 125
+     - before valid
+     - cold 60
+   * - 126
+     - after pending
+     - hot 51:40 equal to 4,095
+   * - 127
+     - after valid
+     - cold 61
+
+The reference model keeps the state as these four SRAM words and counts every
+port's enabled cycles and written mask bits for a case
+(``python3 model/access_counts.py CASE``). It gives no count for a case in which a
+reset abandons a scan or cuts a readout, because the words in flight at the reset
+are not modelled. On the workload's two scans of 16 frames it counts 65,536
+pixel-frames, 4,096 of them in frame 0, 27,242 new peaks and 4,097 frames after a
+peak.
 
 Readout arithmetic
 ------------------
@@ -381,14 +512,20 @@ input pad alone takes about 0.45 ns. The controller sits on the spine in the mid
 of the central band, own trunk buffers run from it along the spine to the lane gates,
 the readout gate and the height registers, and the tree builder fills in behind each
 tap. Each lane gate drives its eight SRAM clock pins ahead of the register tree, so
-they lead their capture registers. In shift every register is on scan_clk, so the
+they lead their capture registers. A lane's registers lie mostly in its channel and
+partly in the central band, and since release 2.1 each part has a tap of its own
+behind the lane gate, balanced to the others after the tree is built. With one tap
+for both, the tree builder grouped sinks from both sides of an SRAM row under one
+leaf net (Z4 in the design review). In shift every register is on scan_clk, so the
 feeds from the scan_clk pad to the two controllers are balanced until both trees
 agree within the skew bound.
 
 Sign-off holds every clock pin of a register, latch or SRAM to 150 ps of slew at the
 typical corner, which the flow's slow and fast corners do not judge. A leaf net that
 the tree builder stretches across a channel can exceed it at its far pins, as one pin
-of lane 1 did on the second release 2.0 layout (160 ps, r11). A step after the tap
+of lane 1 did on the second release 2.0 layout (160 ps, r11). make clock-tree
+reports the longest leaf net, from its driver to its farthest load, and fails on a
+leaf net with pins on both sides of an SRAM row. A step after the tap
 step therefore extracts the routed layout at the typical corner and puts a buffer
 beside every clock pin over 135 ps, which leaves room for the difference between the
 flow's extraction and sign-off's. The buffer delays that pin by about 0.1 ns at the
@@ -547,6 +684,19 @@ carries 36. An SRAM row (1,471 um, 1,491 um with halos) leaves side columns of a
 100 um. So the measured area decides, and the die is held to it by a goal on
 die_area_um2 of at most 8.75 mm2. The aspect and the utilization are checked by our
 own outline script on the final layout.
+
+Release 2.1 takes about 510 registers out of the lanes. Placed in the 2.0 die, it
+measured 0.357 mm2 of cells, 50.36% of the core, where 2.0 had 0.394 mm2 and
+51.11% at the same stage. Between placement and the final layout the trees, hold
+buffers and repair added 0.051 mm2 to 2.0, so 2.1 would have ended near 51.4%,
+below the outline check's band of 52% +/- 0.5 points. The outline was therefore
+recomputed by the rule above from 0.408 mm2 of cells (0.357 placed and 0.051 to
+come) and 2.113 mm2 of SRAM, which need a core of 4.848 mm2 at 52%. The smallest
+die of aspect 1.5 with whole-micron edges whose core, on the same grids and with the
+same margins, holds that area is 2,404 x 3,606 um (8.669 mm2), with a core of
+1,683.84 x 2,880.36 um. Its east row has 2,966 um between the corner cells and
+still holds its 36 pads at the same 80 um pitch, and the side columns beside each
+SRAM row shrink from about 101 to 96 um. No cell was added to hold the figure.
 
 ::
 

@@ -1,7 +1,11 @@
 import argparse
+import itertools
 import math
+import pathlib
 import random
+import subprocess
 import sys
+import tempfile
 
 import mezdra_model as model
 from camera_stream import CameraStream
@@ -9,6 +13,9 @@ from surface import Pixel, scan_lines
 
 NOISE_FREE_BOUND = 0.01  # frames
 NOISY_BOUND = 0.05
+
+MODEL = pathlib.Path(__file__).resolve().parent
+CASES = MODEL.parent / "tests" / "cases"
 
 
 class Tally:
@@ -71,6 +78,12 @@ def check_arithmetic(tally):
         error = abs((model.cordic_phase(n, d) - exact + 512) % 1024 - 512)
         worst = max(worst, error)
     tally.check("cordic against atan2, length 64 and up", worst <= 1.0, f"max error {worst:.3f} of 1/256 quarter turn")
+
+    terms = [model.five_frame_terms(samples[:4], samples[4]) for samples in itertools.product((0, 1023), repeat=5)]
+    largest = max(max(abs(n), abs(d)) for n, d in terms)
+    top = max(model.modulation(n, d) for n, d in terms)
+    tally.check("M stays below the after-pending code", largest == 2046 and top == 3069 < model.AFTER_PENDING,
+                f"|N|, |D| <= {largest}, M <= {top}, code {model.AFTER_PENDING}")
 
     worst = 0
     for _ in range(20000):
@@ -167,9 +180,102 @@ def check_sequence(tally):
         tally.check(f"scan sequence: {name}", got == scans, f"{got} scans, expected {scans}")
 
 
+# SRAM PORT COUNTS
+
+def scan_events(lines):
+    """Pixel-frames, new peaks and frames after a peak, from the samples alone."""
+    new_peaks = 0
+    after = 0
+    for p in range(model.PIXELS):
+        samples = [line[p] for line in lines]
+        top = 0
+        peak_before = False
+        for k in range(4, len(samples)):
+            n, d = model.five_frame_terms(samples[k - 4:k], samples[k])
+            m = model.modulation(n, d)
+            if m > top:
+                new_peaks += 1
+                top = m
+                peak_before = True
+            else:
+                after += peak_before
+                peak_before = False
+    return len(lines) * model.PIXELS, new_peaks, after
+
+
+def check_port_counts(tally):
+    pixels = [Pixel(4.5 + 6.0 * p / 2047, width=5.0, noise=1.0) for p in range(model.PIXELS)]
+    frames = 16
+    lines = scan_lines(pixels, frames, seed=31)
+    stream = CameraStream()
+    stream.packet([(model.FRAMES, frames), (model.THRESHOLD, 32), (model.CONTROL, 1)])
+    stream.scan(lines)
+    stream.wait()
+    stream.end()
+    machine = model.Mezdra()
+    machine.run(stream.entries)
+
+    pixel_frames, new_peaks, after = scan_events(lines)
+    first = model.PIXELS
+    expected = {
+        "A": [pixel_frames, pixel_frames, first + new_peaks, first + new_peaks + after],
+        "A mask bits": [32 * pixel_frames, 32 * pixel_frames, 32 * (first + new_peaks),
+                        32 * first + 20 * new_peaks + 13 * after],
+        "B": [pixel_frames - first + model.PIXELS] * 2 + [model.PIXELS] * 2,
+    }
+    got = {"A": [], "A mask bits": [], "B": []}
+    for sram in range(model.SRAMS):
+        got["A"].append(sum(counts.a_enabled[sram] for counts in machine.counts))
+        got["A mask bits"].append(sum(counts.a_mask_bits[sram] for counts in machine.counts))
+        got["B"].append(sum(counts.b_enabled[sram] for counts in machine.counts))
+    events = f"{pixel_frames} pixel-frames, {new_peaks} new peaks, {after} frames after a peak"
+    tally.check("port counts of a scan from its pixel-frames, new peaks and frames after a peak",
+                got == expected and not machine.undecided,
+                events if got == expected else f"{events}, counts {got}, expected {expected}")
+
+
+# CASE FILES
+
+def first_difference(generated, committed):
+    if generated == committed:
+        return None
+    offset = next((i for i, (a, b) in enumerate(zip(generated, committed)) if a != b), min(len(generated), len(committed)))
+    line = generated[:offset].count(b"\n") + 1
+    return f"differs from byte {offset + 1} (line {line}) on, {len(generated)} bytes generated, {len(committed)} on file"
+
+
+def check_cases(tally, committed):
+    shown = committed.resolve()
+    if shown.is_relative_to(pathlib.Path.cwd()):
+        shown = shown.relative_to(pathlib.Path.cwd())
+    with tempfile.TemporaryDirectory() as folder:
+        run = subprocess.run([sys.executable, str(MODEL / "make_cases.py"), "--out", folder],
+                             capture_output=True, text=True)
+        output = (run.stdout + run.stderr).strip().splitlines() or ["no output"]
+        tally.check("make_cases.py writes every case to a scratch folder", run.returncode == 0,
+                    "" if run.returncode == 0 else output[-1])
+
+        generated = {path.name: path.read_bytes() for path in pathlib.Path(folder).iterdir()}
+        on_file = {path.name: path.read_bytes() for path in committed.iterdir() if path.suffix in (".cam", ".hgt", ".txt")}
+        same = 0
+        for name in sorted(set(generated) | set(on_file)):
+            if name not in generated:
+                tally.check(f"case file {name}", False, "committed but not generated")
+            elif name not in on_file:
+                tally.check(f"case file {name}", False, f"generated but not in {shown}")
+            else:
+                difference = first_difference(generated[name], on_file[name])
+                same += difference is None
+                tally.check(f"case file {name}", difference is None,
+                            difference or f"{len(on_file[name])} bytes, identical to {shown / name}")
+        print(f"{same} of {len(on_file)} case files in {shown} regenerated byte for byte")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bad-phase", action="store_true", help="use psi = (c + q) mod 4 to show that the checks fail")
+    parser.add_argument("--committed", type=pathlib.Path, default=CASES,
+                        help="folder of case files that make_cases.py must reproduce")
     arguments = parser.parse_args()
     if arguments.bad_phase:
         model.phase_height = lambda peak, q8: (256 * peak + q8) % 1024
@@ -179,6 +285,8 @@ def main():
         check_arithmetic(tally)
         check_surfaces(tally)
         check_sequence(tally)
+        check_port_counts(tally)
+        check_cases(tally, arguments.committed)
     except Exception as error:
         tally.check("model run", False, repr(error))
     print(f"{tally.passed} passed, {tally.failed} failed")

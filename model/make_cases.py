@@ -49,7 +49,7 @@ def dark():
     return Pixel(0.0, amplitude=0.0)
 
 
-# OUTPUT FILES
+# CASE FILES
 
 def write_case(name, stream, note, command=COMMAND):
     stream.end()
@@ -84,6 +84,29 @@ def write_case(name, stream, note, command=COMMAND):
     print(f"{name}: {stream.words()} words, {stream.lines} lines, {len(scans)} scans, "
           f"about {stream.time + 2200} core cycles")
     return scans
+
+
+def read_entries(path, width):
+    entries = []
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            text = line.strip()
+            if text.startswith("//"):
+                continue
+            if len(text) not in (width, 8) or any(c not in "0123456789ABCDEFabcdef" for c in text):
+                raise CaseError(f"{path}, line {number}: cannot read {text!r}")
+            entries.append(int(text, 16))
+    if not entries or entries[-1] != model.END:
+        raise CaseError(f"{path} has no end mark")
+    return entries
+
+
+def read_case(cam):
+    """Stream entries of a .cam file, and the heights of the .hgt beside it or None."""
+    entries = read_entries(cam, 8)
+    hgt = pathlib.Path(cam).with_suffix(".hgt")
+    heights = read_entries(hgt, 5)[:-1] if hgt.exists() else None
+    return entries, heights
 
 
 # DESIGNED WINDOWS
@@ -460,40 +483,22 @@ wrong height. The dark pixels are invalid in the second scan.
 # EDGE PEAKS
 
 def faulty_update(fault):
-    """update_pixel with one slip of a split state word.
+    """update_pixel with one slip of the cold word.
 
-    "before" and "after" set that flag at every new peak, and "clear" keeps the fields
-    written at a peak, and both their flags, through frame 0.
+    "before" and "after" write that flag as 1 at every new peak, and "clear" leaves the
+    cold word unwritten at frame 0.
     """
+    flag = {"before": model.BEFORE_VALID_AT, "after": model.AFTER_VALID_AT}.get(fault)
+    correct = model.update_pixel
 
-    def update(state, frame, sample):
-        if frame == 0:
-            cleared = model.PixelState(sample)
-            if fault == "clear":
-                for field in ("peak", "before", "after", "n", "d", "before_valid", "after_valid"):
-                    setattr(cleared, field, getattr(state, field))
-            return cleared
-
-        if frame >= 4:
-            n, d = model.five_frame_terms(state.samples, sample)
-            m = model.modulation(n, d)
-            if m > state.top:
-                state.before = state.previous
-                state.before_valid = state.previous_valid or fault == "before"
-                state.top = m
-                state.peak = frame - 2
-                state.n = n
-                state.d = d
-                state.after_pending = True
-                state.after_valid = fault == "after"
-            elif state.after_pending:
-                state.after = m
-                state.after_valid = True
-                state.after_pending = False
-            state.previous = m
-            state.previous_valid = True
-
-        state.samples = state.samples[1:] + [sample]
+    def update(state, frame, sample, counts=None):
+        cold = state.words[2:]
+        top = state.top
+        state = correct(state, frame, sample, counts)
+        if frame == 0 and fault == "clear":
+            state.words[2:] = cold
+        elif frame >= 4 and flag is not None and state.top > top:
+            state.words[3] |= 1 << flag - 32
         return state
 
     return update
@@ -1162,9 +1167,12 @@ CASE_BUILDERS = {
 
 
 def main():
+    global CASES
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write, all when none is given")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder to write to")
     arguments = parser.parse_args()
+    CASES = arguments.out
     names = arguments.names or list(CASE_BUILDERS)
     failed = []
     for name in names:

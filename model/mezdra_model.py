@@ -44,23 +44,108 @@ class AmbiguousStream(Exception):
 
 # PIXEL STATE
 
-class PixelState:
-    __slots__ = ("samples", "previous", "previous_valid", "peak", "before", "top", "after",
-                 "n", "d", "before_valid", "after_pending", "after_valid")
+LANES = 2
+SRAMS = 4
+WORD_MASK = 0xFFFFFFFF
+FIELD_MASK = 0xFFF
 
-    def __init__(self, sample=0):
-        self.samples = [0, 0, 0, sample]
-        self.previous = 0
-        self.previous_valid = False
-        self.peak = 0
-        self.before = 0
-        self.top = 0
-        self.after = 0
-        self.n = 0
-        self.d = 0
-        self.before_valid = False
-        self.after_pending = False
-        self.after_valid = False
+# Hot word, SRAM 1 : SRAM 0
+SAMPLE_WIDTH = 10
+SAMPLES_MASK = (1 << 4 * SAMPLE_WIDTH) - 1
+PREVIOUS_AT = 40
+TOP_AT = 52
+
+# M never exceeds 3,069, so this previous-modulation code is free.
+AFTER_PENDING = 4095
+
+# Cold word, SRAM 3 : SRAM 2
+PEAK_AT = 0
+BEFORE_AT = 12
+N_AT = 24
+D_AT = 36
+AFTER_AT = 48
+BEFORE_VALID_AT = 60
+AFTER_VALID_AT = 61
+
+# SRAM 3 masks at a new peak (every bit but Mf, 20 bits) and in the frame after it (13 bits)
+PEAK_MASK = WORD_MASK & ~(FIELD_MASK << AFTER_AT - 32)
+AFTER_MASK = FIELD_MASK << AFTER_AT - 32 | 1 << AFTER_VALID_AT - 32
+
+
+def field(word, at, width=12):
+    return (word >> at) & ((1 << width) - 1)
+
+
+def signed12(value):
+    return value - 4096 if value & 0x800 else value
+
+
+class PortCounts:
+    """Enabled cycles of both ports and written mask bits of port A, per SRAM of one lane."""
+
+    def __init__(self):
+        self.a_enabled = [0] * SRAMS
+        self.a_mask_bits = [0] * SRAMS
+        self.b_enabled = [0] * SRAMS
+
+    def add(self, other):
+        for sram in range(SRAMS):
+            self.a_enabled[sram] += other.a_enabled[sram]
+            self.a_mask_bits[sram] += other.a_mask_bits[sram]
+            self.b_enabled[sram] += other.b_enabled[sram]
+
+
+def sram_read(words, sram, counts):
+    if counts is not None:
+        counts.b_enabled[sram] += 1
+    return words[sram]
+
+
+def sram_write(words, sram, value, mask, counts):
+    if counts is not None:
+        counts.a_enabled[sram] += 1
+        counts.a_mask_bits[sram] += mask.bit_count()
+    words[sram] = words[sram] & ~mask | value & mask
+
+
+class PixelState:
+    """The pixel's four SRAM words at its address, hot word in SRAMs 0 and 1, cold word in 2 and 3."""
+    __slots__ = ("words",)
+
+    def __init__(self):
+        self.words = [0] * SRAMS
+
+    @property
+    def hot(self):
+        return self.words[1] << 32 | self.words[0]
+
+    @property
+    def cold(self):
+        return self.words[3] << 32 | self.words[2]
+
+    @property
+    def top(self):
+        return field(self.hot, TOP_AT)
+
+    @property
+    def peak(self):
+        return field(self.cold, PEAK_AT)
+
+    @property
+    def before(self):
+        return field(self.cold, BEFORE_AT)
+
+    @property
+    def after(self):
+        return field(self.cold, AFTER_AT)
+
+    @property
+    def n(self):
+        return signed12(field(self.cold, N_AT))
+
+    @property
+    def d(self):
+        return signed12(field(self.cold, D_AT))
 
 
 def five_frame_terms(samples, sample):
@@ -76,31 +161,76 @@ def modulation(n, d):
     return max(a, b) + min(a, b) // 2
 
 
-def update_pixel(state, frame, sample):
+def update_pixel(state, frame, sample, counts=None):
+    words = state.words
+
+    # frame 0 writes both words without reading them
     if frame == 0:
-        return PixelState(sample)
+        sram_write(words, 0, sample, WORD_MASK, counts)
+        sram_write(words, 1, 0, WORD_MASK, counts)
+        sram_write(words, 2, 0, WORD_MASK, counts)
+        sram_write(words, 3, 0, WORD_MASK, counts)
+        return state
+
+    hot = sram_read(words, 1, counts) << 32 | sram_read(words, 0, counts)
+    samples = hot & SAMPLES_MASK
+    shifted = (samples << SAMPLE_WIDTH | sample) & SAMPLES_MASK
+    previous = hot >> PREVIOUS_AT & FIELD_MASK
+    top = hot >> TOP_AT
 
     if frame >= 4:
-        n, d = five_frame_terms(state.samples, sample)
+        stored = [samples >> 30, samples >> 20 & 0x3FF, samples >> 10 & 0x3FF, samples & 0x3FF]
+        n, d = five_frame_terms(stored, sample)
         m = modulation(n, d)
-        if m > state.top:
-            state.before = state.previous
-            state.before_valid = state.previous_valid
-            state.top = m
-            state.peak = frame - 2
-            state.n = n
-            state.d = d
-            state.after_pending = True
-            state.after_valid = False
-        elif state.after_pending:
-            state.after = m
-            state.after_valid = True
-            state.after_pending = False
-        state.previous = m
-        state.previous_valid = True
+        after_pending = previous == AFTER_PENDING
 
-    state.samples = state.samples[1:] + [sample]
+        # new peak
+        if m > top:
+            before = top if after_pending else previous
+            cold = ((frame - 2) << PEAK_AT | before << BEFORE_AT | (n & FIELD_MASK) << N_AT
+                    | (d & FIELD_MASK) << D_AT | (frame >= 5) << BEFORE_VALID_AT)
+            sram_write(words, 2, cold & WORD_MASK, WORD_MASK, counts)
+            sram_write(words, 3, cold >> 32, PEAK_MASK, counts)
+            previous = AFTER_PENDING
+            top = m
+
+        # frame after a peak
+        elif after_pending:
+            cold = m << AFTER_AT | 1 << AFTER_VALID_AT
+            sram_write(words, 3, cold >> 32, AFTER_MASK, counts)
+            previous = m
+
+        else:
+            previous = m
+
+    hot = shifted | previous << PREVIOUS_AT | top << TOP_AT
+    sram_write(words, 0, hot & WORD_MASK, WORD_MASK, counts)
+    sram_write(words, 1, hot >> 32, WORD_MASK, counts)
     return state
+
+
+def readout_record(state, counts=None):
+    """Release 2.0's 128-bit record, rebuilt from the four words."""
+    words = [sram_read(state.words, sram, counts) for sram in range(SRAMS)]
+    hot = words[1] << 32 | words[0]
+    cold = words[3] << 32 | words[2]
+    previous = field(hot, PREVIOUS_AT)
+    top = field(hot, TOP_AT)
+    after_pending = previous == AFTER_PENDING
+
+    record = hot & SAMPLES_MASK
+    record |= (top if after_pending else previous) << 40
+    record |= field(cold, PEAK_AT) << 52
+    record |= field(cold, BEFORE_AT) << 64
+    record |= top << 76
+    record |= field(cold, AFTER_AT) << 88
+    record |= field(cold, N_AT) << 100
+    record |= field(cold, D_AT) << 112
+    record |= 1 << 124
+    record |= field(cold, BEFORE_VALID_AT, 1) << 125
+    record |= after_pending << 126
+    record |= field(cold, AFTER_VALID_AT, 1) << 127
+    return record
 
 
 # READOUT ARITHMETIC
@@ -140,14 +270,24 @@ def fringe_height(peak, d8, psi8):
     return psi8 + 1024 * order
 
 
-def pixel_height(state, threshold):
+def pixel_height(state, threshold, counts=None):
     """Height h8 before the window, or None when the pixel has no valid1."""
-    den = 2 * (state.before - 2 * state.top + state.after)
-    if not (state.before_valid and state.after_valid and state.top >= threshold and den != 0):
+    record = readout_record(state, counts)
+    peak = field(record, 52)
+    before = field(record, 64)
+    top = field(record, 76)
+    after = field(record, 88)
+    n = signed12(field(record, 100))
+    d = signed12(field(record, 112))
+    before_valid = field(record, 125, 1)
+    after_valid = field(record, 127, 1)
+
+    den = 2 * (before - 2 * top + after)
+    if not (before_valid and after_valid and top >= threshold and den != 0):
         return None
-    d8 = fit_fraction(state.before, state.top, state.after)
-    psi8 = phase_height(state.peak, cordic_phase(state.n, state.d))
-    h8 = fringe_height(state.peak, d8, psi8)
+    d8 = fit_fraction(before, top, after)
+    psi8 = phase_height(peak, cordic_phase(n, d))
+    h8 = fringe_height(peak, d8, psi8)
     if 0 <= h8 <= HEIGHT_MAX:
         return h8
     return None
@@ -187,8 +327,11 @@ def window_correct(raw):
     return heights
 
 
-def readout(states, threshold):
-    raw = [pixel_height(state, threshold) for state in states]
+def readout(states, threshold, counts=None):
+    if counts is None:
+        raw = [pixel_height(state, threshold) for state in states]
+    else:
+        raw = [pixel_height(state, threshold, counts[p % LANES]) for p, state in enumerate(states)]
     return raw, window_correct(raw)
 
 
@@ -216,6 +359,8 @@ class Mezdra:
         self.quiet_until = 0
         self.scans = []
         self.states = [PixelState() for _ in range(PIXELS)]
+        self.counts = [PortCounts() for _ in range(LANES)]
+        self.undecided = []
         self.scan = None
         self.mode = IDLE
         self.reset_core_domain()
@@ -231,6 +376,10 @@ class Mezdra:
     def ambiguous(self, reason):
         if self.strict:
             raise AmbiguousStream(f"half period {self.time}: {reason}")
+
+    # The SRAM accesses of the words still in the pipeline at a reset are not modelled.
+    def undecide(self, reason):
+        self.undecided.append(f"half period {self.time}: {reason}")
 
     # readout end
     def settle(self):
@@ -293,14 +442,14 @@ class Mezdra:
 
         even = data & 0x3FF
         odd = (data >> 10) & 0x3FF
-        self.states[2 * j] = update_pixel(self.states[2 * j], self.frame, even)
-        self.states[2 * j + 1] = update_pixel(self.states[2 * j + 1], self.frame, odd)
+        self.states[2 * j] = update_pixel(self.states[2 * j], self.frame, even, self.counts[0])
+        self.states[2 * j + 1] = update_pixel(self.states[2 * j + 1], self.frame, odd, self.counts[1])
 
         if j == WORDS - 1:
             self.frame += 1
             if self.frame == self.scan.frames:
                 self.scan.last_word_time = self.time
-                self.scan.raw, self.scan.heights = readout(self.states, self.scan.threshold)
+                self.scan.raw, self.scan.heights = readout(self.states, self.scan.threshold, self.counts)
                 self.scan.tops = [state.top for state in self.states]
                 self.mode = READOUT
 
@@ -316,6 +465,7 @@ class Mezdra:
             self.ambiguous("camera reset while the readout may not have started")
         if self.mode == SCAN:
             self.scan.outcome = "abandoned"
+            self.undecide("camera reset abandons a scan with pixels in flight")
             self.scan = None
             self.mode = IDLE
         self.word_count = 0
@@ -329,8 +479,10 @@ class Mezdra:
         self.settle()
         if self.mode == SCAN:
             self.scan.outcome = "abandoned"
+            self.undecide("core reset abandons a scan with pixels in flight")
         elif self.mode == READOUT:
             self.scan.outcome = "cut"
+            self.undecide("core reset cuts a readout")
         self.reset_core_domain()
         self.time += -(-low_ns // 10)
         self.quiet_until = self.time + RESET_QUIET_AFTER
@@ -358,6 +510,8 @@ class Mezdra:
                 self.wait(code & 0xFFFFFFF)
             else:
                 raise ValueError(f"unknown stream code {code:08x}")
+        if self.mode == SCAN:
+            self.undecide("the stream ends during a scan")
         self.time += READOUT_LATEST_END
         self.settle()
         return self.completed()
