@@ -34,6 +34,7 @@ signoff_step() {
 
 mkdir -p build/ci
 step model python3 model/check_model.py
+step sram-access make sram-access TESTS_JOBS=4
 step function signoff_step signoff/mezdra.toml build/ci/function --only lock,design,bench,mutants,coverage
 step place make place FLOW_THREADS="$threads"
 step floorplan make check-placed

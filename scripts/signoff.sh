@@ -53,7 +53,7 @@ signoff_run mezdra "$flow" "$cores"
 
 step signoff signoff_result mezdra
 # The handed-off netlist and chain list must be those that the release lists.
-step release-sums scripts/release_sums.sh "${RELEASE_SUMS:-doc/sums/release_2_0.csv}" \
+step release-sums scripts/release_sums.sh "${RELEASE_SUMS:-doc/sums/release_2_1.csv}" \
     mezdra.v="$results/6_final.v" mezdra_scan_chains.txt=build/views/mezdra_scan_chains.txt
 step occ make --no-print-directory occ FLOW_WORK="$flow" OCC_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
 step xcheck make --no-print-directory xcheck FLOW_WORK="$flow" XCHECK_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
@@ -64,6 +64,9 @@ step scan-flush make --no-print-directory scan-flush SCAN_CHAINS=build/views/mez
 # of this very layout, which stands even where the full run stops early.
 step clock-tree make --no-print-directory clock-tree LAYOUT_RESULTS="$results" \
     LAYOUT_SIGNOFF_SPEF=build/signoff/views/parasitics LAYOUT_OUT=build/layout_checks/mezdra
+# SRAM port counts and idle clocks on the final netlist, beside sign-off's macro power
+step sram-access make --no-print-directory sram-access-netlist SRAM_ACCESS_NETLIST="$results/6_final.v" \
+    SRAM_ACCESS_REPORT=build/signoff/mezdra/report.json SRAM_ACCESS_OUT=build/tests/mezdra/sram_access
 step tm2-spacing make --no-print-directory tm2-spacing LAYOUT_RESULTS="$results" LAYOUT_OUT=build/layout_checks/mezdra
 step outline make --no-print-directory outline LAYOUT_RESULTS="$results" LAYOUT_OUT=build/layout_checks/mezdra
 

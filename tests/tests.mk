@@ -44,3 +44,25 @@ step-faults:
 	$(TESTS_SOURCE)/step_faults.sh $(TESTS_OUT)/step_faults $(FLOW_RESULTS) \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk \
 	  MEZDRA_RTL=$(abspath $(MEZDRA_RTL)) MEZDRA_SDC=$(abspath $(MEZDRA_SDC)) NUM_CORES=$(STEP_FAULTS_THREADS)
+
+# State SRAM accesses at the macro pins and lane and readout clocks while idle,
+# on the RTL or on SRAM_ACCESS_NETLIST. SRAM_ACCESS_COUNTS replaces the model's
+# count table, and the report gives sign-off's macro power for comparison.
+SRAM_ACCESS_OUT ?= $(TESTS_ROOT)/build/sram_access
+SRAM_ACCESS_NETLIST ?= $(TESTS_RESULTS)/6_final.v
+SRAM_ACCESS_REPORT ?= $(TESTS_ROOT)/build/signoff/mezdra/report.json
+SRAM_ACCESS_COUNTS ?=
+SRAM_ACCESS = $(TESTS_PYTHON) $(TESTS_SOURCE)/sram_access/run_sram_access.py --jobs $(TESTS_JOBS) \
+  --report $(SRAM_ACCESS_REPORT) $(if $(SRAM_ACCESS_COUNTS),--counts $(SRAM_ACCESS_COUNTS))
+
+.PHONY: sram-access sram-access-netlist sram-access-faults
+
+sram-access:
+	$(SRAM_ACCESS) --out $(SRAM_ACCESS_OUT) $(if $(TESTS_RTL),--rtl $(TESTS_RTL))
+
+sram-access-netlist:
+	$(SRAM_ACCESS) --out $(SRAM_ACCESS_OUT) --netlist $(SRAM_ACCESS_NETLIST)
+
+# Each prepared fault must fail the workload run for its own reason.
+sram-access-faults:
+	$(TESTS_PYTHON) $(TESTS_SOURCE)/sram_access/faults.py --out $(SRAM_ACCESS_OUT)/faults --jobs $(TESTS_JOBS)
