@@ -13,7 +13,7 @@ include scripts/fill.mk
 
 FLOW_REPORTS ?= $(FLOW_WORK)/reports/ihp-sg13g2/mezdra/base
 
-.PHONY: all bench function mutants check-model cases early check-placed ci signoff clean
+.PHONY: all bench function mutants check-model cases early check-placed ci signoff power-units clean
 
 all: place
 
@@ -62,6 +62,11 @@ signoff:
 	$(MAKE) --no-print-directory final fill
 	$(MAKE) --no-print-directory views
 	SIGNOFF_FLOW=$(patsubst $(CURDIR)/%,%,$(FLOW_WORK)) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
+
+# Power of the workload by unit, from a sign-off run's instance table
+POWER_SIGNOFF ?= build/signoff/mezdra
+power-units:
+	$(PYTHON) scripts/power_units.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/layout/final.v
 
 clean:
 	rm -rf build/signoff build/tests

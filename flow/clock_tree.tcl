@@ -210,17 +210,41 @@ buffer_chain $cam_scan [route_points [list $spine_x [expr { $band_high - $halo }
   [list $cam_x $cam_y] $step] clock_feed_scan_camera
 
 # LANE BRANCHES
-# Each lane gate drives two nets: its eight SRAM clock pins through two
-# buffers, the second in the channel between the SRAM rows, and the lane's
-# registers, which the tree builder takes over. The SRAM pins thus come
-# several stages ahead of the capture registers.
+# Each lane gate drives its eight SRAM clock pins through two buffers, the
+# second in the channel between the SRAM rows, so the SRAM pins come several
+# stages ahead of the capture registers. The lane's registers lie mostly in
+# its channel and partly in the band, and each side gets a tap of its own.
+# With one tap the tree builder grouped sinks from both sides of the SRAM row
+# under one leaf net, whose long wire slowed the clock edge at the far pins.
+proc split_by_height { pins boundary } {
+  set below {}
+  set above {}
+  foreach pin $pins {
+    if { [lindex [pin_location $pin] 1] < $boundary } {
+      lappend below $pin
+    } else {
+      lappend above $pin
+    }
+  }
+  return [list $below $above]
+}
+
+set row_middle(0) [expr { ($band_high + $channel_low(0)) / 2 }]
+set row_middle(1) [expr { ($channel_high(1) + $band_low) / 2 }]
 set tap_nets {}
 foreach lane {0 1} {
   set gate_output [get_pins u_core.u_lane${lane}_gate.u_cell/GCLK]
   lassign [split_sinks [sinks_of $gate_output] {u_sram\d+\.u_macro$}] sram_pins registers
   buffer_chain $sram_pins [list $gate_place($lane) [list $spine_x $channel_middle($lane)]] \
     clock_sram_$lane
-  lappend tap_nets [tap $registers $gate_place($lane) clock_tap_lane$lane]
+  lassign [split_by_height $registers $row_middle($lane)] below above
+  if { $lane == 0 } {
+    lassign [list $above $below] channel band
+  } else {
+    lassign [list $below $above] channel band
+  }
+  lappend tap_nets [tap $channel $gate_place($lane) clock_tap_lane$lane]
+  lappend tap_nets [tap $band $gate_place($lane) clock_tap_lane${lane}_band]
 }
 
 lappend tap_nets [tap [sinks_of [get_pins u_core.u_readout_gate.u_cell/GCLK]] $readout_place \

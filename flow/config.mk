@@ -66,8 +66,8 @@ export REMOVE_ABC_BUFFERS = 1
 # The die is 1.5 times as tall as wide and sized for 52% utilization of the
 # measured cell and SRAM area. Core edges on the 0.48 um site and 3.78 um row
 # grids, 360 to 363 um in from the die edges.
-export DIE_AREA = 0 0 2414 3621
-export CORE_AREA = 360 362.88 2053.92 3258.36
+export DIE_AREA = 0 0 2404 3606
+export CORE_AREA = 360 362.88 2043.84 3243.24
 
 export FOOTPRINT_TCL = $(MEZDRA_ROOT)/flow/floorplan.tcl
 export PDN_TCL = $(MEZDRA_ROOT)/flow/pdn.tcl

@@ -197,7 +197,7 @@ puts "Clock loads split into $split groups, $moved tree buffers moved to their l
 
 set core_period [get_property [get_clocks core_clk] period]
 set cam_period [get_property [get_clocks cam_clk] period]
-foreach name {lane0 lane1 readout core height camera camera_fall} {
+foreach name {lane0 lane0_band lane1 lane1_band readout core height camera camera_fall} {
   set taps($name) [tap_buffer clock_tap_$name]
   set sinks($name) [group_sinks [get_pins [get_full_name $taps($name)]/X]]
 }
@@ -210,11 +210,11 @@ set sinks(divider) [group_sinks [get_pins [get_full_name $divider_buffer]/X]]
 # 0.3 ns, so that the forwarded clock sits in the middle of its window and
 # the divider still lies within the domain's skew.
 set target -1e9
-foreach name {lane0 lane1 readout core} {
+foreach name {lane0 lane0_band lane1 lane1_band readout core} {
   set target [expr { max($target, [group_mean $sinks($name) $core_period]) }]
 }
 set target [expr { max($target, [group_mean $sinks(height) $core_period] + 0.1) }]
-foreach name {lane0 lane1 readout core} {
+foreach name {lane0 lane0_band lane1 lane1_band readout core} {
   add_delay [get_pins [get_full_name $taps($name)]/A] $target \
     [list group_mean $sinks($name) $core_period] clock_delay_$name
 }

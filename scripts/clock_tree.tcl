@@ -224,6 +224,83 @@ foreach lib $libs {
 read_db $odb
 set block [ord::get_db_block]
 
+# LEAF NETS
+# A leaf net drives register or SRAM clock pins. Its span is the longest
+# distance from its driver to a load. A leaf whose pins lie on both sides of
+# an SRAM row has to be routed around the row, and its far pins get slow
+# edges, so each tree must stay on its side of every row.
+set dbu [$block getDbUnitsPerMicron]
+set sram_rows {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $sram_master } {
+    set box [$inst getBBox]
+    dict lappend sram_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set rows {}
+dict for {row_low boxes} $sram_rows {
+  set x_values [concat {*}[lmap box $boxes { lrange $box 0 1 }]]
+  lappend rows [list [tcl::mathfunc::min {*}$x_values] [tcl::mathfunc::max {*}$x_values] $row_low \
+    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]]
+}
+set leaf_count 0
+set longest 0
+set longest_net -
+set crossing {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver {}
+  set points {}
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { [$iterm isOutputSignal] } {
+      set driver [list $x $y]
+    } else {
+      lappend points [list $x $y]
+      set master [[$iterm getInst] getMaster]
+      if { [$master isSequential] || [$master getName] eq $sram_master } {
+        set clocked 1
+      }
+    }
+  }
+  if { !$clocked || $driver eq {} } {
+    continue
+  }
+  incr leaf_count
+  lappend points $driver
+  lassign $driver driver_x driver_y
+  set span 0
+  foreach point $points {
+    lassign $point x y
+    set span [expr { max($span, abs($x - $driver_x) + abs($y - $driver_y)) }]
+  }
+  if { $span > $longest } {
+    set longest $span
+    set longest_net [$net getName]
+  }
+  set x_values [lmap point $points { lindex $point 0 }]
+  set y_values [lmap point $points { lindex $point 1 }]
+  set net_left [tcl::mathfunc::min {*}$x_values]
+  set net_right [tcl::mathfunc::max {*}$x_values]
+  foreach row $rows {
+    lassign $row row_left row_right row_low row_high
+    if { $net_right <= $row_left || $net_left >= $row_right } {
+      continue
+    }
+    if { [tcl::mathfunc::min {*}$y_values] < $row_low && [tcl::mathfunc::max {*}$y_values] > $row_high } {
+      lappend crossing [format "%s (%d pins, span %.0f um)" [$net getName] [llength $points] [expr { $span / double($dbu) }]]
+      break
+    }
+  }
+}
+result leaf_nets [expr { $leaf_count > 0 && [llength $rows] == 4 && [llength $crossing] == 0 }] \
+  [format "%d leaf nets, longest span %.0f um on %s, %d of %d SRAM rows found, %d cross a row {%s}" \
+    $leaf_count [expr { $longest / double($dbu) }] $longest_net [llength $rows] 4 [llength $crossing] \
+    [join [lrange $crossing 0 2] ", "]]
+
 # CONSTRAINTS
 # The mode's own SDC, from the project's root, with the tree taken as built.
 set sdc [file normalize [file join [setting CLOCK_TREE_CONSTRAINTS [file join $root constraints]] $mode.sdc]]
@@ -601,11 +678,16 @@ foreach sram $srams {
   # The SRAM's input hold and its read path, reported beside the lead that
   # pays for them. A pin's slack is that of the worst path through it.
   set hold_slacks {}
+  set mask_slacks {}
   foreach pin [get_pins $name/* -filter "direction == input"] {
     if { ![regexp {/[AB]_CLK$} [get_full_name $pin]] } {
       lappend hold_slacks [get_property $pin slack_min]
     }
+    if { [regexp {/A_BM\[\d+\]$} [get_full_name $pin]] } {
+      lappend mask_slacks [get_property $pin slack_min]
+    }
   }
+  set mask_slacks [lsearch -all -inline -regexp $mask_slacks {^-?[0-9.]+(e-?[0-9]+)?$}]
   set read_slacks [lmap pin [get_pins $name/B_DOUT*] { get_property $pin slack_max }]
   set hold_slacks [lsearch -all -inline -regexp $hold_slacks {^-?[0-9.]+(e-?[0-9]+)?$}]
   set read_slacks [lsearch -all -inline -regexp $read_slacks {^-?[0-9.]+(e-?[0-9]+)?$}]
@@ -614,6 +696,12 @@ foreach sram $srams {
   } else {
     set slacks "input hold slack [ns [tcl::mathfunc::min {*}$hold_slacks]] ns,\
       read slack [ns [tcl::mathfunc::min {*}$read_slacks]] ns"
+  }
+  # The bit mask is tied high on every SRAM but the one that takes masked writes
+  if { [llength $mask_slacks] > 0 } {
+    append slacks ", mask hold slack [ns [tcl::mathfunc::min {*}$mask_slacks]] ns"
+  } else {
+    append slacks ", mask pins tied"
   }
 
   foreach domain $domains {

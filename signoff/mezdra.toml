@@ -33,3 +33,9 @@ built = "build/views/mezdra_*.sdc"
 [[rebuilt]]
 committed = "doc/pads.rst"
 built = "build/views/pads.rst"
+
+# GOALS
+# Release 2.1 recovers a fifth of release 2.0's power on the workload.
+[[goal]]
+figure = "power_mw"
+max = 83.8
