@@ -216,6 +216,8 @@ buffer_chain $cam_scan [route_points [list $spine_x [expr { $band_high - $halo }
 # its channel and partly in the band, and each side gets a tap of its own.
 # With one tap the tree builder grouped sinks from both sides of the SRAM row
 # under one leaf net, whose long wire slowed the clock edge at the far pins.
+# The gate cell has a single drive strength, so it keeps the two loads that it
+# had with one tap, and a buffer beside it drives both taps.
 proc split_by_height { pins boundary } {
   set below {}
   set above {}
@@ -237,6 +239,7 @@ foreach lane {0 1} {
   lassign [split_sinks [sinks_of $gate_output] {u_sram\d+\.u_macro$}] sram_pins registers
   buffer_chain $sram_pins [list $gate_place($lane) [list $spine_x $channel_middle($lane)]] \
     clock_sram_$lane
+  buffer_chain $registers [list $gate_place($lane)] clock_split_lane$lane
   lassign [split_by_height $registers $row_middle($lane)] below above
   if { $lane == 0 } {
     lassign [list $above $below] channel band

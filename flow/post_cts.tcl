@@ -207,8 +207,14 @@ set sinks(divider) [group_sinks [get_pins [get_full_name $divider_buffer]/X]]
 # CORE BALANCE
 # Each branch is delayed at its tap to the latest branch. The height
 # registers stay 0.1 ns ahead of the rest, and the divider follows them by
-# 0.3 ns, so that the forwarded clock sits in the middle of its window and
-# the divider still lies within the domain's skew.
+# about 0.2 ns, so that the forwarded clock sits near the middle of its
+# window and the divider still lies within the domain's skew. The tap step on
+# the routed layout then moves it either way, but it can only swap the masters
+# of the cells placed here, and their number sets its range and its step. The
+# divider therefore gets exactly two buffers, the pair that the routed release
+# 2.0 ended with. On release 2.1 three cells were still too late with their
+# fastest masters, and one delay cell left steps of 0.11 ns, too coarse to
+# bring the window's sides within 0.05 ns.
 set target -1e9
 foreach name {lane0 lane0_band lane1 lane1_band readout core} {
   set target [expr { max($target, [group_mean $sinks($name) $core_period]) }]
@@ -220,10 +226,18 @@ foreach name {lane0 lane0_band lane1 lane1_band readout core} {
 }
 add_delay [get_pins [get_full_name $taps(height)]/A] [expr { $target - 0.1 }] \
   [list group_mean $sinks(height) $core_period] clock_delay_height
-set divider_target [expr { [group_mean $sinks(height) $core_period] + 0.3 }]
-add_delay [get_pins [get_full_name $divider_buffer]/A] $divider_target \
-  [list group_mean $sinks(divider) $core_period] clock_delay_divider
-set divider_offset [expr { [group_mean $sinks(divider) $core_period] - $divider_target + 0.3 }]
+set divider_lag 0.2
+set divider_target [expr { [group_mean $sinks(height) $core_period] + $divider_lag }]
+set divider_input [get_pins [get_full_name $divider_buffer]/A]
+foreach index {1 2} {
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $divider_input] \
+    -location [pin_location $divider_input] -buffer_name clock_delay_divider_ \
+    -net_name clock_delay_divider_net_
+}
+estimate_parasitics -placement
+puts [format "Clock delay clock_delay_divider: 2 cells, %.3f ns for a target of %.3f" \
+  [group_mean $sinks(divider) $core_period] $divider_target]
+set divider_offset [expr { [group_mean $sinks(divider) $core_period] - $divider_target + $divider_lag }]
 if { $divider_offset > 0.45 } {
   error [format "divider %.3f ns after the height registers, more than 0.45" $divider_offset]
 }
