@@ -32,34 +32,37 @@ proc net_signatures { } {
 set before [net_signatures]
 global_route -start_incremental
 repair_design_helper
+
 # CAPACITANCE
 # The resizer judges capacitance on its own wire estimate, which put long
 # nets over the SRAMs 40% below their extracted load. A driver whose
 # extracted load is within 15% of its limit gets a buffer beside it that
 # drives the net instead. The kit gives its smallest cells 0.3 pF and
 # doubles that with each size.
-set slow [sta::find_scene slow]
-set buffered 0
-foreach net [get_nets *] {
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if { [llength $drivers] != 1 } {
-    continue
+proc buffer_loaded_nets { } {
+  set slow [sta::find_scene slow]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffered 0
+  foreach net [get_nets *] {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      continue
+    }
+    set cell [get_cells -of_objects $drivers]
+    if { ![regexp {^sg13g2_.*_(\d+)$} [get_property $cell ref_name] -> size] } {
+      continue
+    }
+    if { [$net capacitance $slow max] * 1e12 > 0.85 * 0.3 * $size } {
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name wire_drive_ -net_name wire_drive_net_
+      incr buffered
+    }
   }
-  set cell [get_cells -of_objects $drivers]
-  if { ![regexp {^sg13g2_.*_(\d+)$} [get_property $cell ref_name] -> size] } {
-    continue
-  }
-  if { [$net capacitance $slow max] * 1e12 > 0.85 * 0.3 * $size } {
-    set inst [sta::sta_to_db_inst $cell]
-    lassign [$inst getLocation] x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-      -buffer_name wire_drive_ -net_name wire_drive_net_
-    incr buffered
-  }
+  return $buffered
 }
-puts "Post-route repair: $buffered long nets buffered at their driver"
+puts "Post-route repair: [buffer_loaded_nets] long nets buffered at their driver"
 
 # The route stage clears the flow's margins, so they are given here. The
 # extraction is nominal while sign-off scales capacitance by 12% either way.
@@ -67,26 +70,50 @@ repair_timing -setup_margin 0 -hold_margin 0.08 -repair_tns 100 -match_cell_foot
 detailed_placement
 check_placement -verbose
 
-set after [net_signatures]
-set touched 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] } {
-    continue
+proc route_changes { before } {
+  set after [net_signatures]
+  set touched 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr touched
+  puts "Post-route repair: $touched routed nets touched"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  # The rerouted nets can break antenna rules again
+  for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+    repair_antennas
+    detailed_route {*}$::all_args
   }
 }
-puts "Post-route repair: $touched routed nets touched"
-global_route -end_incremental
-detailed_route {*}$::all_args
+route_changes $before
 
-# The rerouted nets can break antenna rules again
-for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
-  repair_antennas
-  detailed_route {*}$::all_args
+# LOADS ON THE ROUTED WIRING
+# The extraction above came before repair_design, so the nets that it created
+# were judged without their wires. Two of its fanout buffers (buf_1) ended at
+# 332 and 306 fF at sign-off against their 300 fF. The routed layout is
+# extracted again and the same rule applied once more.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set before [net_signatures]
+global_route -start_incremental
+set buffered [buffer_loaded_nets]
+puts "Post-route repair: $buffered long nets buffered on the routed wiring"
+if { $buffered > 0 } {
+  detailed_placement
+  check_placement -verbose
+  route_changes $before
+} else {
+  global_route -end_incremental
 }
 file delete $spef
