@@ -344,8 +344,8 @@ listed sum, and the README's figures. Nothing else was run for the reading. Rele
      - sign-off mutants with seeds 2 to 5 (r13)
    * - Z4
      - The clock-pin slew step buffers a lane 1 register after routing, because one leaf net of the tree, driven by a buf_16, reaches two loads 435 and 594 um away across the lane channel. The buffer delays that register, which makes the scan hop into it the chip's worst hold, 0.054 ns at fast. The cause is the tree build's leaf clustering, not the pin.
-     - Still open, listed in the README and the release notes. It needs a new layout. In the next one the tree build keeps each leaf net inside its cluster (a bound on the cluster's diameter or the leaf's wire length), so no leaf crosses a channel, and the slew step stays as a guard that should then find nothing.
-     - make clock-tree, the slew step's report, and sign-off clocks and slack on the next layout
+     - Fixed in release 2.1. The lane's registers in its channel and those in the central band get taps of their own behind one buffer at the lane gate, so the tree builder never groups sinks from both sides of an SRAM row under one leaf. make clock-tree reports the longest leaf net and fails on one with pins on both sides of a row; it failed on the 2.0 routed layout (one leaf of lane 1, 493 um). On 2.1 it finds 567 leaf nets, none across a row, the longest 525 um (lane 1's SRAM clock net in its channel). The slew step found nothing to buffer (worst 0.117 ns), and the worst hold is 0.071 ns at fast.
+     - make clock-tree, the slew step's report, and sign-off clocks and slack on the 2.1 layout (r14)
    * - Z5
      - The tap and slew steps stop the flow when they cannot close, but neither had been seen to fail on a bad input. A step that is never seen to fail cannot be trusted to guard the next layout.
      - Fixed. make step-faults prepares two databases from the flow's own and runs each step on its copy. With the hgt_clk pad swapped to the kit's 4 mA cell, the tap step stopped in its second round with "no choice of masters brings the window within 0.05 ns" (best setup 1.730 ns, hold -3.326 ns). With two loads of one clock net moved to the core's edges, the slew step buffered them and stopped with three pins still at 0.27 to 0.28 ns. The target passes only when both steps stop for that reason.
@@ -374,13 +374,36 @@ was fixed as stated.
      - covered by
    * - P1
      - About 510 registers fewer (about 32,000 um2 of cells) take the utilization from 52.17% to about 51.5 to 51.6%, at or below the edge of the outline check's 52% +/- 0.5 points, while the plan kept the die and claimed every target held.
-     - Fixed in the plan, open until the 2.1 layout. Area joins the estimate. The die, pads and bond plan stay while the placed utilization is inside the band. Below it, the outline is recomputed by the rule used at RTL freeze at the same pad pitch, and the integration notes give the package team the new die and pad positions. No cells are added to hold the figure.
-     - make outline on the 2.1 layout; sign-off goals
+     - Fixed. Placed in the 2.0 die, release 2.1 measured 50.36% (2.0: 51.11% at the same stage, 52.17% final), which with 2.0's growth after placement ends near 51.4%, below the band. The outline was recomputed by the rule of RTL freeze: die 2,404 x 3,606 um (8.669 mm2), pads at the same pitch, and the final layout measures 51.78%. The integration notes and doc/pads.rst give the new die and pad positions. No cells were added.
+     - make outline and sign-off goals on the 2.1 layout (r14)
    * - P2
      - The cases had no pixel with a peak above THRESHOLD at c = 2 or c = F - 3, and no scan at THRESHOLD 0, so a before-valid taken from frame 4 instead of frame 5, or a cold word left uncleared at frame 0, would give other heights that no run sees. Locking the bench as it stood would have locked that gap.
      - Fixed. The quarter run plays the edges case after second_dimmer: peaks at c = 2, 3, F - 4 and F - 3 above THRESHOLD, then a scan at THRESHOLD 0 over pixels that peaked before and have no modulation. It passes on the 2.0 RTL, files.synth and the 2.0 final netlist. Three edits of the lane on copies of the 2.0 RTL (before-valid at c = 2, after-valid at c = F - 3, peak fields kept through frame 0) each fail the quarter run at the scan meant for them. The fringe_order case, added for Z3, also shows a fraction d8 one step off, as a wrong Mb or Mf would give, in pixels whose fringe order it decides.
      - the edges case in the quarter run, on the RTL, files.synth and the 2.0 final netlist; each fault seen to fail (r13)
    * - P3
      - The estimate counted accesses, while sign-off weights each conditional power entry of the macro by the product of its pins' duties. Release 2.0's 69.1 mW is 26.0 uJ by that rule, not 28.9, and the 2.1 figure depends on how the port enables are wired.
-     - Fixed in the plan, open until the 2.1 layout. The plan estimates both ways and keeps the wiring (MEN with WEN on port A, MEN with REN on port B). make sram-access will report the access-count energy beside sign-off's figure.
-     - make sram-access; sign-off power on the 2.1 layout
+     - Fixed. The wiring stays (MEN with WEN on port A, MEN with REN on port B). make sram-access reports both figures for the workload: 18.38 uJ by access count (48.9 mW over the run) against sign-off's 37.5 mW for the SRAMs, where 2.0 had 28.89 uJ (76.9 mW) against 69.1 mW. Sign-off's power on the workload is 66.9 mW, 36% below 2.0 and below the plan's expected 71 to 80 mW, mainly because the clock tree fell from 13.9 to 10.3 mW, which the estimate did not count.
+     - make sram-access on the RTL and the final netlist; sign-off power on the 2.1 layout (r14)
+
+Review of the bench edge-scan job
+---------------------------------
+
+These cases come from a reading of the edges, fringe_order and line_joint cases,
+the bench's changes, the three lane faults and their failing lines in r13, the
+release-sums step and its sums files, the step-faults script and the review tables
+at commit 1aa3711. The locked bench was tried in a scratch copy. It passes on
+1aa3711 and 5fddd6c, and fails on a changed case file, a changed bench and on
+0a3d5dc. No flow was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - failing case
+     - fix and result
+     - covered by
+   * - Q1
+     - The README named 0a3d5dc as the commit that rebuilds release 2.0. With the bench and cases locked as at 1aa3711, that commit's older bench and cases no longer compare equal, so its sign-off fails the lock.
+     - Fixed. The README and the release notes name 1aa3711, which builds the same netlist and chain list as 0a3d5dc (r13), for release 2.0.
+     - README; release notes, section "Release 2.0"

@@ -9,17 +9,21 @@ every pixel in eight on-chip SRAMs, and after the last frame of a scan sends one
 registers are defined in the interface note (Mezdra-WLI interface), and everything
 behind them in the plan (Mezdra-WLI plan).
 
-Measured figures carry the run that produced them. Figures marked (r11) come from
-run r11, the sign-off of the release 2.0 layout (die 2414 x 3621 um), and the model
+Measured figures carry the run that produced them. Figures marked (r14) come from
+run r14, the sign-off of the release 2.1 layout (die 2404 x 3606 um), and the model
 figures from ``make views`` on the same layout. Figures of older runs are marked with
 theirs where the layout does not change them.
 
 Deliverables
 ------------
 
-This repository builds release 2.0, a new base layout with the function of release
-1.1 (1.0 with the withdraw command, see Motion controller below). Releases 1.0 and
-1.1 are built by commit c965d02, and the release notes keep their records.
+This repository builds release 2.1, which keeps the function and pins of release
+2.0 and splits each pixel's state into a hot and a cold SRAM word, so that the
+workload draws 66.9 mW instead of 104.8 (r14). Its die is 2,404 x 3,606 um instead
+of 2,414 x 3,621 um, because 514 registers left the lanes and the outline was
+recomputed at 52% utilization. The pads keep their order, cells and pitch, and each
+moves with its die edge (Pads below). Release 2.0 is built by commit 1aa3711, and
+releases 1.0 and 1.1 by commit c965d02. The release notes keep their records.
 ``make views`` writes every view into build/views. The small views (LEF, Liberty
 models and the three mode SDCs) are also kept in views/, and the pad list in
 doc/pads.rst. Sign-off compares those committed files with a fresh build of the same
@@ -135,10 +139,15 @@ The supply pads follow three rules:
   pairs for its 22 outputs.
 * An I/O filler is placed between supply pads that would otherwise abut.
 
-The east row is the longest and sets the die height. It holds 36 pads of 80 um in
-2,981 um between the corner cells. Every core supply pad feeds the same
+The east row is the longest. It holds 36 pads of 80 um in 2,966 um between the
+corner cells of the 2.1 die (2,981 um in 2.0). Every row is packed at the middle of
+its edge, so against release 2.0 every pad keeps its neighbours and its cell. From
+the die's lower left corner, the pads of the north and south rows sit 5 um further
+west and those of the west and east rows 7 um further south, and the north and east
+rows also follow their die edges, 15 um lower and 10 um further west. doc/pads.rst
+gives every position. Every core supply pad feeds the same
 TopMetal1/TopMetal2 ring, so the east side of the core is fed through the ring, and
-the static drop stayed at 0.36% with one core pair on that edge (r11).
+the static drop stayed at 0.23% with one core pair on that edge (r14).
 
 Supplies and power
 ------------------
@@ -173,10 +182,11 @@ The kit has a fast view of the SRAM at -55 C only, so the fast timing model uses
      - value
    * - static IR drop per rail
      - 3%
-     - 0.36% on VDD (4.29 mV), 0.21% on VSS (r11)
+     - 0.23% on VDD (2.79 mV), 0.13% on VSS (r14)
    * - power on the workload
      -
-     - 104.8 mW at the typical corner (r11)
+     - 66.9 mW at the typical corner, of which 37.5 mW in the SRAMs (r14); release 2.0
+       drew 104.8 mW
 
 Power is given for the bench's workload case, which receives two pixels per core
 cycle during a line and sends one height per core cycle in readout.
@@ -195,8 +205,8 @@ Pad timing at the pins
 Camera words are at the pins 1.5 to 5.5 ns after every cam_clk edge and are captured
 on the following edge, 10 ns later. The capture registers sit right behind their
 pads, so the pad-to-register path tracks the camera clock tree. Sign-off met the
-camera window at every corner, with the camera registers' clocks within 0.132 ns of
-each other at slow (r11). cam_clk may have 45 to 55% duty, which sign-off adds to the
+camera window at every corner, with the camera registers' clocks within 0.174 ns of
+each other at slow (r14). cam_clk may have 45 to 55% duty, which sign-off adds to the
 half-cycle paths.
 
 Every height bit is stable at the pins from 3.5 ns before to 3.5 ns after each
@@ -205,11 +215,11 @@ rising edges, and the data change once per core cycle, so 1.5 ns of budget is le
 on each side. The hgt_clk divider is tapped after the output registers, because
 the pad's falling edge lags its rising edge, and the tap is set on the routed layout
 until both sides of the window are within 0.05 ns of each other. The offset was
-+0.22 ns at slow in func (r11). core_clk may have 48 to 52% duty, which moves every hgt_clk edge by up to
++0.215 ns at slow in func (r14). core_clk may have 48 to 52% duty, which moves every hgt_clk edge by up to
 0.2 ns against the data, and sign-off adds it to both sides of the window.
 
 The table gives sign-off's worst slack at the pins in func mode, with both duty
-extremes included (r11), beside the models' figures. The models keep only the latest
+extremes included (r14), beside the models' figures. The models keep only the latest
 clock-to-output of each arc and leave out derates, uncertainty and the duty range, so
 their height figures are the data valid time before and after each hgt_clk edge,
 against the 3.5 ns that the interface asks for.
@@ -219,61 +229,61 @@ against the 3.5 ns that the interface asks for.
 
    * - window
      - corner
-     - sign-off slack (ns, r11)
-     - model (ns, r11)
+     - sign-off slack (ns, r14)
+     - model (ns, r14)
    * - camera setup
      - slow
-     - 2.06
-     - setup 0.486 rising, 0.585 falling
+     - 1.97
+     - setup 0.436 rising, 0.654 falling
    * - camera setup
      - typical
-     - 2.45
-     - setup 0.227 rising, 0.296 falling
+     - 2.36
+     - setup 0.231 rising, 0.368 falling
    * - camera setup
      - fast
-     - 2.63
-     - setup 0.083 rising, 0.166 falling
+     - 2.56
+     - setup 0.099 rising, 0.224 falling
    * - camera hold
      - slow
-     - 0.466
-     - hold 0.777 rising, 0.635 falling
+     - 0.297
+     - hold 0.935 rising, 0.719 falling
    * - camera hold
      - typical
-     - 0.810
-     - hold 0.512 rising, 0.415 falling
+     - 0.704
+     - hold 0.611 rising, 0.477 falling
    * - camera hold
      - fast
-     - 1.01
-     - hold 0.352 rising, 0.248 falling
+     - 0.945
+     - hold 0.418 rising, 0.295 falling
    * - height, before the edge
      - slow
-     - 0.198
-     - 4.977 valid before
+     - 0.216
+     - 4.997 valid before
    * - height, before the edge
      - typical
-     - 0.203
-     - 4.774 valid before
+     - 0.213
+     - 4.786 valid before
    * - height, before the edge
      - fast
-     - 0.222
-     - 4.689 valid before
+     - 0.228
+     - 4.697 valid before
    * - height, after the edge
      - slow
-     - 0.274
-     - 4.622 valid after
+     - 0.260
+     - 4.609 valid after
    * - height, after the edge
      - typical
-     - 0.434
-     - 4.558 valid after
+     - 0.423
+     - 4.548 valid after
    * - height, after the edge
      - fast
-     - 0.572
-     - 4.600 valid after
+     - 0.564
+     - 4.593 valid after
 
 The camera model figures are the setup and hold that a reader's input must meet at
 the cam_data pins against cam_clk. In capture mode the height window's slack after
-the edge is 0.238 ns at slow (r11), and the smallest at any pin is the 0.198 ns before
-the edge in func at slow.
+the edge is 0.224 ns at slow (r14), and the smallest at any pin is the 0.213 ns before
+the edge in func at the typical corner.
 
 Each timing model is written by OpenROAD's ``write_timing_model`` from the corner's
 SPEF and func.sdc with propagated clocks. We write one corner per session, because
@@ -298,13 +308,14 @@ Clock trees
 Each domain's insertion delay stays within 3.5 ns and its skew within 0.6 ns in every
 mode and at every corner. Skew is taken over the registers behind the domain's clock
 controller, spare flops included. The controllers' own registers sit ahead of their
-gates, and each SRAM clock pin leads its capture registers by design (0.59 to
-0.70 ns at the slow corner), so both are held to the insertion limit only. Beside the
+gates, and each SRAM clock pin leads its capture registers by design (0.56 to
+0.61 ns at the slow corner), so both are held to the insertion limit only. Beside the
 skew we give the all-sink spread, the latest minus the earliest arrival over every
 clocked sink of the domain (registers, the controllers' own registers, lockup
 latches, spare flops and SRAM clock pins). It is reported and not bounded. The
-figures come from make clock-tree on the release 2.0 layout (r11), in ns, with capture
-within 0.002 ns of func:
+figures come from make clock-tree on the release 2.1 layout (r14), in ns. Capture is
+within 0.002 ns of func, except the cam_clk skew, which is smaller in capture
+(0.133 ns at slow):
 
 .. list-table::
    :header-rows: 1
@@ -316,26 +327,27 @@ within 0.002 ns of func:
      - all-sink spread
    * - cam_clk, func
      - slow / typical / fast
-     - 2.178 / 1.387 / 0.933
-     - 0.132 / 0.086 / 0.062
-     - 1.742 / 1.109 / 0.755
+     - 2.393 / 1.518 / 1.020
+     - 0.174 / 0.099 / 0.080
+     - 1.957 / 1.241 / 0.842
    * - core_clk, func
      - slow / typical / fast
-     - 3.101 / 2.033 / 1.405
-     - 0.572 / 0.429 / 0.332
-     - 2.235 / 1.486 / 1.048
+     - 3.022 / 1.921 / 1.280
+     - 0.441 / 0.284 / 0.186
+     - 2.123 / 1.354 / 0.909
    * - scan_clk, shift
      - slow / typical / fast
-     - 3.367 / 2.200 / 1.519
-     - 0.572 / 0.429 / 0.332
-     - 0.917 / 0.644 / 0.481
+     - 3.427 / 2.172 / 1.448
+     - 0.442 / 0.284 / 0.186
+     - 0.781 / 0.498 / 0.335
 
-The all-sink spread in func starts at the controllers' own registers (0.87 ns on
-core_clk at the slow corner). Behind the controller, core_clk spreads over 0.92 ns,
+The all-sink spread in func starts at the controllers' own registers (0.90 ns on
+core_clk at the slow corner). Behind the controller, core_clk spreads over 0.78 ns,
 which the SRAM clock pins set. The 53 spare flops are sinks of the core_clk tree in
 func and capture and of the scan_clk tree in shift. Each SRAM's input hold slack
-(at least 0.18 ns over all corners) and read slack (at least 1.9 ns at slow) are
-listed beside its lead in the clock-tree report.
+(at least 0.07 ns over all corners), the hold slack of SRAM 3's bit-mask pins (at
+least 0.095 ns) and its read slack (at least 1.9 ns at slow) are listed beside its
+lead in the clock-tree report.
 
 Motion controller
 -----------------
@@ -442,9 +454,10 @@ controllers' own registers are not in a chain.
 
 The chains are stitched from placement, and synthesis keeps one register of each
 group of equal registers, not always the same one. The chain list therefore belongs
-to one netlist: release 2.0's chains have the lengths of 1.0's, but 3,864 of their
-3,960 positions hold another register than in 1.0, and patterns for release 1.x fail
-at the first unload. The chain list ``mezdra_scan_chains.txt`` is handed off with
+to one netlist. Release 2.0's chains had the lengths of 1.0's, but 3,864 of their
+3,960 positions held another register than in 1.0. Release 2.1 has 514 registers
+fewer, so its chains are shorter (3,447 positions), and patterns for earlier
+releases fail at the first unload. The chain list ``mezdra_scan_chains.txt`` is handed off with
 ``mezdra.v``, and patterns must be generated from that pair. The pin map, the tester
 protocol below and the timing sets are unchanged.
 
@@ -456,28 +469,28 @@ protocol below and the timing sets are unchanged.
      - registers
    * - 0
      - cam_clk
-     - 439 (r10)
+     - 439 (r14)
    * - 1
      - core_clk
-     - 503 (r10)
+     - 430 (r14)
    * - 2
      - core_clk
-     - 503 (r10)
+     - 430 (r14)
    * - 3
      - core_clk
-     - 504 (r10)
+     - 430 (r14)
    * - 4
      - core_clk
-     - 503 (r10)
+     - 430 (r14)
    * - 5
      - core_clk
-     - 503 (r10)
+     - 429 (r14)
    * - 6
      - core_clk
-     - 503 (r10)
+     - 429 (r14)
    * - 7
      - core_clk
-     - 502 (r10)
+     - 429 (r14)
 
 The chain order follows these rules:
 
@@ -521,7 +534,7 @@ pulse. In the camera controller the synchronizer and both pulses take at most fi
 cam_clk periods (two for the synchronizer, one for its phase and two pulses), which
 fits the 160 ns capture window.
 
-The clock-controller simulation passed on the RTL and on the final netlist (r11).
+The clock-controller simulation passed on the RTL and on the final netlist (r14).
 Its runs with scan_clk held high from power-up, with the controllers started at all
 ones and at random, passed too; the r03 netlist, which had an OR in place of the
 AND-OR, failed them. The shortest time from the scan_en fall at the pin to the first
@@ -535,7 +548,7 @@ two hgt_clk edges per capture and none in shift.
 
 The scan flush shifted a marker and a random sequence into all eight chains at once
 through the handed-off netlist and chain list, and every scan_out returned them after
-exactly the number of flip-flops in its chain (r11). Its failing run takes one flop out of chain 3 of the
+exactly the number of flip-flops in its chain (r14). Its failing run takes one flop out of chain 3 of the
 chain list, and chain 3 alone then fails. The flush uses flop and latch models with
 0.1 ns of output delay, because with zero delay the lockup latch and the falling
 registers behind it differ by delta cycles only.
@@ -574,11 +587,11 @@ the third core_clk rising edge of the reset, hgt_clk stops low, and after the re
 hgt_clk restarts with whole phases.
 
 The bench runs cam_reset, core_reset, reset_sweep, output_reset and first_access
-cover these rules, and every bench run passed in r11. reset_sweep asserts cam_rst_n,
+cover these rules, and every bench run passed in r14. reset_sweep asserts cam_rst_n,
 core_rst_n and both for 100 ns at 16 offsets from a cam_clk rising edge, each
 followed by a complete scan. The four-state reset check starts with no register
 initialised and holds both resets low for 100 ns, and it saw no unknown output in
-r11.
+r14.
 
 Latency, throughput and readout
 -------------------------------
@@ -612,19 +625,19 @@ then. The next scan begins with the first line at least 2,100 core cycles (21 us
      - source
    * - scan throughput
      - 2 pixels per core cycle
-     - 2.0 (r11)
+     - 2.0 (r14)
      - bench run workload
    * - readout throughput
      - 1 height per core cycle
-     - 1.0 (r11)
+     - 1.0 (r14)
      - bench run workload
    * - latency, last camera word to first height
      - 38 core cycles
-     - 30 at most, 29 in every run but fifo_rate (r11)
+     - 30 at most, 29 in every run but fifo_rate (r14)
      - every bench run
    * - readout length
      - 2,048 consecutive core cycles
-     - met (r11)
+     - met (r14)
      - every bench run
 
 The camera must keep three rules for the counts to hold. Every line has exactly
@@ -635,11 +648,16 @@ another length puts the following pixels at wrong positions until the next reset
 Known limits and open items
 ---------------------------
 
-* The height window has 0.198 ns of margin before the edge and 0.238 ns after it at
-  the pins, with the full duty range of core_clk (r11). A board whose core_clk
+* The height window has 0.213 ns of margin before the edge and 0.224 ns after it at
+  the pins, with the full duty range of core_clk (r14). A board whose core_clk
   oscillator cannot hold 48 to 52% has little margin left.
-* The worst hold on the chip is 0.054 ns at fast, on a scan hop into a lane 1
-  register whose clock pin carries a buffer for the slew limit (r11).
+* The worst hold on the chip is 0.071 ns at fast, on a scan path into the control
+  unit, and the smallest SRAM input hold slack is 0.07 ns at fast (r14).
+* The SRAM power depends on the access pattern. Sign-off's 37.5 mW for the SRAMs
+  weights each of the macro's conditional entries by its pins' duties; counted by
+  access with the kit's energies the workload's SRAM accesses take 48.9 mW (r14,
+  make sram-access). A scan with more new envelope peaks per pixel writes the cold
+  word more often.
 * The models cover func mode only and carry no early delays, derates or
   uncertainty, so the shift and capture figures and every hold figure come from
   sign-off alone.
@@ -649,7 +667,8 @@ Known limits and open items
   sign-off configuration of their own on the release GDS (release notes). Sign-off
   takes the kit's SRAM, pads and bond pads as black boxes, for these rules as for the
   main ones.
-* One bench mutant survives: a CORDIC decision at N = 0 can only affect pixels that
-  are sent as invalid, which is argued and not proven. A scan_clk cut from the camera
-  domain (a survivor of an earlier draw) only shows in shift, and the scan flush
-  covers it instead.
+* Two mutants of sign-off's default draw survive. A CORDIC decision at N = 0 can only
+  affect pixels that are sent as invalid, which is argued and not proven, and a
+  frame-0 bit of Mf is never read before a write that sets it. Draws with other seeds
+  leave survivors that change no output in a legal use, listed in the testbench
+  notes.

@@ -486,7 +486,15 @@ within 0.15 ns. The offset follows the falling-edge lag of the core_clk input pa
 offset is reported and the pin window binds.
 
 The clock-tree stage sets the tap from placement estimates, which left release 1.0
-with 0.277 ns of setup at fast against 0.055 ns of hold at slow. The tap is therefore
+with 0.277 ns of setup at fast against 0.055 ns of hold at slow. Since release 2.1 it
+starts the divider 0.2 ns behind the output registers, near where the routed 2.0
+layout settled, with two buffers and no delay cell. The tap step can change the
+masters of the cells that the clock-tree stage placed but not their number, so their
+number sets its range and its step. From a start at 0.3 ns the first 2.1 layout got
+three cells, and even their fastest masters left the window at 0.249 ns of setup and
+0.136 ns of hold. A single delay cell then gave steps of 0.11 ns, and the step
+stopped with setup 0.168 and hold 0.277 ns, as it must when the sides cannot be
+brought within 0.05 ns (r14). The tap is therefore
 set again on the routed layout, before the final stage. The tap step extracts the
 layout with the flow's rules and times the height bus against both edges of hgt_clk,
 one corner a session. It tries every choice of buffer or delay cell for each of the
@@ -640,8 +648,10 @@ slow, built by driving the SRAM clock pins ahead of the register tree at each la
 gate (Clock trees).
 
 make clock-tree reports each SRAM's lead on its capture registers with the worst
-input hold slack over its pins and its read slack. On release 2.0 (r11) the range
-over the eight SRAMs in func mode is:
+input hold slack over its pins and its read slack. Since release 2.1 SRAM 3 of each
+lane writes under its bit mask, whose pins (A_BM) have the input hold of A_DIN, and
+the report gives their hold slack apart. The mask pins of SRAMs 0 to 2 are tied
+high. Over the eight SRAMs in func mode:
 
 .. list-table::
    :header-rows: 1
@@ -649,19 +659,32 @@ over the eight SRAMs in func mode is:
    * - corner
      - lead, ns
      - input hold slack, ns
+     - bit-mask hold slack, ns
      - read slack, ns
-   * - slow
+   * - slow, release 2.0 (r11)
      - 0.59 to 0.70
      - 0.35 to 0.47
+     - tied
      - 1.91 to 2.07
-   * - fast
+   * - fast, release 2.0 (r11)
      - 0.28 to 0.35
      - 0.18 to 0.24
+     - tied
      - 6.87 to 6.96
+   * - slow, release 2.1 (r14)
+     - 0.56 to 0.61
+     - 0.17 to 0.36
+     - 0.245 and 0.194
+     - 1.92 to 2.00
+   * - fast, release 2.1 (r14)
+     - 0.26 to 0.28
+     - 0.07 to 0.16
+     - 0.118 and 0.095
+     - 6.88 to 6.92
 
-The input hold slack bounds any later trim of the lead. Trimmed by more than 0.35 ns
-at slow, the lead would leave the write port of lane 1's second SRAM short of hold,
-whatever it gained on skew.
+The input hold slack bounds any later trim of the lead. On release 2.1 the smallest
+is 0.07 ns at fast, so the lead cannot be trimmed further without hold buffers on
+the write port.
 
 Floorplan
 ---------
@@ -913,36 +936,38 @@ Release 2.1
 Release 2.0 draws 104.8 mW on the workload at the typical corner, and the SRAM
 macros take 69.1 mW of it, because each lane reads and writes all four of its SRAMs
 for every pixel in every frame. Most of the state word changes only at a new
-envelope peak. Release 2.1 keeps the function, pins, outline and SRAM placement of
-2.0 and is to cut the workload's power by at least 20%, to at most 83.8 mW.
+envelope peak. Release 2.1 keeps the function, pins and SRAM placement of 2.0 and
+was to cut the workload's power by at least 20%, to at most 83.8 mW, which sign-off
+holds as a goal of the project's configuration.
 
 * Hot and cold words. SRAMs 0 and 1 of each lane hold the hot word: the four
   samples, the peak modulation Ma and the previous modulation. SRAMs 2 and 3 hold
   the cold word: the peak index, Mb, Mf, N, D, before-valid and after-valid.
   Previous-valid follows from the frame number and after-pending is coded as 4095
-  in the previous-modulation field, which M never reaches.
+  in the previous-modulation field, which M never reaches (Pixel state).
 * Access. Frame 0 writes both words without reading them. The hot word is read and
   written in every later frame. The cold word is written only at a new peak and in
-  the frame after one (Mf and after-valid only, under the bit mask), and it is read
-  only by the readout, which receives the same record as in 2.0.
-* Power. Counted by access with the kit's energies, the SRAMs fall from about 28.9
-  to 18.6 uJ per workload. Sign-off weights each conditional power entry of the
-  macro by the product of its pins' duties instead, which gives about 38 mW for the
-  SRAMs and about 71 mW for the chip with each port's enables on one net (MEN with
-  WEN on port A, MEN with REN on port B). We expect 71 to 80 mW and record both
-  figures. make sram-access counts every port's enabled cycles over a bench run on
-  the RTL and the final netlist against the model's counts, and fails on a cold-word
-  read during a scan.
-* Area and outline. About 510 registers leave the pipeline, so the utilization
-  falls from 52.17% to about 51.5%. The die and the pads stay while the placed
-  utilization is inside the outline check's band. Below it, the outline is
-  recomputed by the rule of RTL freeze at the same pad pitch, and no cells are added
-  to hold the figure.
-* Function. The bench and its cases are locked for this release, and rtl/ is not.
-  Before the lock, the bench gained the edges case, whose scans find a before-valid
-  or after-valid decided at the wrong frame and a cold word not cleared at frame 0,
-  and the fringe_order case, in which a fraction one step off, as a wrong Mb or Mf
-  gives, changes a height (testbench notes).
-* Layout. As in 2.0, except that the tree build keeps each leaf net inside its
-  cluster, so that no leaf crosses a lane channel and the slew step finds nothing.
-  The kit's extra rules run on the final 2.1 GDS.
+  the frame after one, when SRAM 3 alone takes Mf and after-valid under the bit
+  mask, and it is read only by the readout, which receives the same record as in
+  2.0. The lane clocks stop while a start command waits for a line.
+* Power. Counted by access with the kit's energies, the SRAMs fall from 28.89 to
+  18.38 uJ per workload. Sign-off weights each conditional power entry of the
+  macro by the product of its pins' duties instead. We expected 71 to 80 mW by that
+  rule. Sign-off measured 66.9 mW (r14): the SRAMs 37.5 mW, the clock tree 10.3 mW
+  (13.9 in 2.0) and the lanes' logic 3.9 mW each (5.2). make sram-access counts
+  every port's enabled cycles over the workload and quarter runs on the RTL and the
+  final netlist, against the model's counts, and fails on a cold-word read during
+  a scan and on a lane or readout clock edge while the unit is idle.
+* Area and outline. 514 registers left the lanes, and placed in the 2.0 die the
+  design would have ended near 51.4%, below the outline check's band. The outline
+  was recomputed by the rule of RTL freeze (Floorplan): 2,404 x 3,606 um, 51.78%
+  on the final layout. The pads keep their order and pitch and move with the die
+  edges.
+* Function. The bench and its cases are those of release 2.0, byte for byte. Before
+  they were locked, the bench gained the edges case, whose scans find a
+  before-valid or after-valid decided at the wrong frame and a cold word not
+  cleared at frame 0, and the fringe_order case (testbench notes).
+* Layout. Each lane's channel and band registers have taps of their own (Clock
+  trees), so no leaf net crosses an SRAM row, and the slew step found nothing. The
+  divider starts from two buffers, which the tap step retunes on the routed layout
+  (Camera and height timing).

@@ -1,6 +1,192 @@
 Mezdra-WLI releases
 ===================
 
+Release 2.1
+-----------
+
+Release 2.1 keeps the function, pins and SRAM placement of release 2.0 and cuts the
+workload's power from 104.8 to 66.9 mW at the typical corner, 36% less, against a
+goal of at most 83.8 mW. Each pixel's state is split into a hot word (SRAMs 0 and 1
+of its lane), read and written in every frame, and a cold word (SRAMs 2 and 3),
+written only at frame 0, on a new envelope peak and in the frame after one, and read
+only by the readout (plan, section "Pixel state"). Frame 0 reads nothing, and the
+lane clocks stop while a start command waits for a line. The bench and its cases
+are release 2.0's, byte for byte. With 514 registers fewer the outline was
+recomputed, so the die is 2,404 x 3,606 um and the pads keep their order, cells and
+pitch (integration notes, Pads). Its layout was developed and signed off in
+run r14, and a clean checkout of the release commit is run r15.
+
+Sign-off
+~~~~~~~~
+
+::
+
+  SIGNOFF PASS mezdra: 30 passed; not applicable: frozen, levels, faults, record
+  failed steps: none
+  signoff: 9 passed, 0 failed
+
+The own steps were the release sums, the clock-controller simulation, the
+four-state reset check, the scan flush through the handed-off netlist and chain
+list, the clock-tree figures (173 items, with the leaf-net check and each SRAM's
+input hold, bit-mask hold and read slack), make sram-access on the final netlist,
+and the TopMetal2 spacing and outline checks. The record in runs/signoff.csv was
+written again in r14, because the new RTL and layout move its figures.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 2.0 (mW)
+     - release 2.1 (mW, r14)
+   * - total on the workload (sign-off)
+     - 104.8
+     - 66.9
+   * - SRAM macros (sign-off)
+     - 69.1
+     - 37.5
+   * - clock tree (sign-off clock power)
+     - 13.9
+     - 10.3
+   * - hot SRAMs, each (per-unit table)
+     - 8.63 to 8.65
+     - 8.15 to 8.17
+   * - cold SRAMs, each (per-unit table)
+     - 8.64
+     - 1.08 (SRAM 2), 1.37 (SRAM 3)
+   * - each lane's logic and registers (per-unit table)
+     - 5.18
+     - 3.90
+   * - pads (sign-off)
+     - 8.05
+     - 8.05
+
+The per-unit table comes from ``make power-units`` on each release's sign-off
+output, and runs/r14_release_2_1_layout.rst gives it in full. Counted by access
+with the macro's energies of 58.9 pJ per write and 48.3 pJ per read, the workload's
+SRAM accesses take 18.38 uJ (28.89 uJ with 2.0's pattern), which make sram-access
+reports as 48.9 mW over the run beside sign-off's 37.5 mW.
+
+Access counts against the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make sram-access counts at the macro pins, on the RTL and on the final netlist, and
+every count equals ``model/access_counts.py`` for the same cases. No cold word was
+read during a scan, and no lane or readout clock edge passed while its unit was idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, lane 0 / lane 1
+     - SRAMs 0 and 1, each
+     - SRAM 2
+     - SRAM 3
+   * - workload, port A (enabled cycles)
+     - 32,768 / 32,768
+     - 15,672 / 15,666
+     - 17,720 / 17,715
+   * - workload, port A (mask bits)
+     - 32 each cycle
+     - 32 each cycle
+     - 364,640 / 364,533
+   * - workload, port B
+     - 32,768 / 32,768
+     - 2,048 / 2,048
+     - 2,048 / 2,048
+   * - quarter run, port A
+     - 61,440 / 61,440
+     - 28,967 / 28,948
+     - 33,655 / 33,636
+   * - quarter run, port B
+     - 61,440 / 61,440
+     - 5,120 / 5,120
+     - 5,120 / 5,120
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 2.1
+     - run
+   * - scan and readout throughput
+     - 2 pixels and 1 height per core cycle
+     - 2.0 and 1.0
+     - r14, bench run workload
+   * - latency
+     - 38 core cycles
+     - 29 in the workload run, 30 at most
+     - r14, bench
+   * - setup and hold in func, shift and capture
+     - slow with OCV, hold also at fast
+     - worst setup 0.212 ns (height window, typical), worst hold 0.071 ns (fast)
+     - r14, sign-off slack
+   * - camera window
+     - 1.5 to 5.5 ns after each edge
+     - setup 1.97 ns, hold 0.297 ns at slow, with 45 to 55% cam_clk duty
+     - r14, sign-off slack
+   * - height window
+     - stable 3.5 ns around each hgt_clk edge, 8 pF
+     - 0.213 ns before the edge (typical, func), 0.224 ns after it (slow, capture)
+     - r14, sign-off slack
+   * - insertion and skew per domain and mode
+     - 3.5 ns and 0.6 ns
+     - core_clk 3.02 / 0.44, cam_clk 2.39 / 0.17, scan_clk in shift 3.43 / 0.44 ns (slow)
+     - r14, make clock-tree
+   * - clock controllers
+     - two full pulses per capture, none in shift, no runt
+     - pass on RTL and the final netlist
+     - r14, make occ
+   * - static IR drop
+     - 3% per rail
+     - 0.23% on VDD, 0.13% on VSS
+     - r14, sign-off ir
+   * - layers
+     - signals on Metal1 to Metal5
+     - met
+     - r14, sign-off routing
+   * - outline
+     - aspect 1.5 at 52% utilization
+     - 2404 x 3606 um (1.500, 8.669 mm2), 51.78%
+     - r14, make outline and sign-off goals
+   * - power on the workload
+     - at most 83.8 mW (this release's goal)
+     - 66.9 mW
+     - r14, sign-off goals
+
+Views
+~~~~~
+
+The small views are committed in views/ and the pad list is doc/pads.rst, both
+rebuilt from this layout. The LEF and the pad list give the new die. The mode SDCs
+are those of 2.0. The GDS, netlist, chain list and SPEF are build products in
+build/views, and their SHA-256 sums from r14 are kept in doc/sums/release_2_1.csv,
+which the release-sums step of ``make signoff`` reads for the netlist and the chain
+list.
+
+.. csv-table::
+   :file: sums/release_2_1.csv
+   :header-rows: 1
+
+Open items
+~~~~~~~~~~
+
+signoff/pending is empty.
+
+* The kit's extra DRC rules run on the release GDS in a configuration of their own
+  (signoff/mezdra_extra_rules.toml, ``--only drc``), about four hours. Their record
+  is r16.
+* Two mutants of the default draw survive: the CORDIC decision at N = 0, argued
+  and not proven, and a frame-0 bit of Mf that is never read before a write that
+  sets it. Draws with seeds 2 to 5 leave 17 more that change no output in a legal
+  use, and seed 4 catches 25 of 30, one short of its bar (tb/README.rst).
+
+
 Release 2.0
 -----------
 
@@ -8,7 +194,9 @@ Release 2.0 is a new base layout with the function of release 1.1: rtl/ is relea
 1.0's with the withdraw command, and the bench runs every case of 1.1 within its
 twelve runs, second_dimmer behind quarter. The pins, pad order, pad cells, bond
 pads, outline and SRAM placement are those of 1.x, and the LEF, the mode SDCs and
-doc/pads.rst are unchanged. It is built by commit 0a3d5dc. A clean checkout of that commit with an
+doc/pads.rst are unchanged. It was released from commit 0a3d5dc, and since the bench
+and its cases were locked for release 2.1 it is built by commit 1aa3711, which gives
+the same netlist and chain list (run r13). A clean checkout of 0a3d5dc with an
 empty build folder ran ``make signoff SIGNOFF_RECORD=1`` in 56 minutes on 15 cores
 (flow at 8 threads, sign-off with 8 cores). The provenance reads ``commit 0a3d5dc ...
 tree clean``. The run is recorded in runs/r12_release_2_0.rst, and the layout's

@@ -148,3 +148,13 @@ figures are marked as such. Area is the placed standard-cell area.
      - 0
      - 0.45
      - r13_bench_edges.rst
+   * - r14
+     - 1a7a35a to 4aca98a
+     - release 2.1: power by unit of 2.0, hot and cold state words, make sram-access, outline recomputed, lane taps per side of the SRAM rows, divider tap, post-route load check, full sign-off: SIGNOFF PASS
+     - 0.212 (sign-off, height window at typical)
+     - 0
+     - 0.071 (sign-off, fast)
+     - 0
+     - 0
+     - 0.40
+     - r14_release_2_1_layout.rst

@@ -1,8 +1,10 @@
 # Prepared input for the clock-slew step: one clock net is stretched across the
 # core. Of the nets with four or more register loads, the one nearest the core's
-# centre has its first and last load moved to the core's left and right edges, so
-# the one buffer that the step puts at their centroid drives two wires of about
-# 800 um and cannot bring either pin under the limit.
+# centre has its first and last load moved to opposite corners of the core, in
+# the side columns beside the SRAM rows, so the one buffer that the step puts at
+# their centroid drives two wires of about 2,200 um and cannot bring either pin
+# under the limit. Moved only to the left and right edges, about 800 um from the
+# centre, the pins of the release 2.1 layout stayed under the limit on their own.
 #   FAULT_ODB     routed database after the tap step
 #   FAULT_OUTPUT  prepared database
 
@@ -61,12 +63,15 @@ puts "stretch: net [$stretched getName] with [llength $loads] register loads"
 # MOVE
 global_route -start_incremental
 set margin [expr { 40 * $dbu }]
-foreach inst $moved x [list [expr { [$core xMin] + $margin }] [expr { [$core xMax] - $margin }]] {
-  lassign [$inst getLocation] old_x y
+foreach inst $moved \
+    x [list [expr { [$core xMin] + $margin }] [expr { [$core xMax] - $margin }]] \
+    y [list [expr { [$core yMin] + $margin }] [expr { [$core yMax] - $margin }]] {
+  lassign [$inst getLocation] old_x old_y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  puts [format "stretch: %s from x %.1f to %.1f um" [$inst getName] [expr { double($old_x) / $dbu }] \
-    [expr { double($x) / $dbu }]]
+  puts [format "stretch: %s from %.1f %.1f to %.1f %.1f um" [$inst getName] \
+    [expr { double($old_x) / $dbu }] [expr { double($old_y) / $dbu }] \
+    [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
 }
 place_alone $moved
 
