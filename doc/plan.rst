@@ -850,7 +850,7 @@ band are cut into tiles of 140 x 140 um, and the 53 tiles that hold the most log
 cells get one cluster each at the centre of their logic, so that a fix finds spares
 beside the registers that it changes. Release 1.0 took every tile of at least 100
 logic cells, which gave 53 clusters there and 49 on the release 2.0 placement, so the
-count is now fixed and the threshold follows (91 cells in release 2.0, r10). A cluster holds the gates that a small fix needs:
+count is now fixed and the threshold follows (91 cells in release 2.0, r10, and 50 in 2.1, r14). A cluster holds the gates that a small fix needs:
 
 .. list-table::
    :header-rows: 1

@@ -13,15 +13,20 @@ only by the readout (plan, section "Pixel state"). Frame 0 reads nothing, and th
 lane clocks stop while a start command waits for a line. The bench and its cases
 are release 2.0's, byte for byte. With 514 registers fewer the outline was
 recomputed, so the die is 2,404 x 3,606 um and the pads keep their order, cells and
-pitch (integration notes, Pads). Its layout was developed and signed off in
-run r14, and a clean checkout of the release commit is run r15.
+pitch (integration notes, Pads). It is built by commit 4f1a35b. A clean checkout
+of that commit with an empty build folder ran ``make signoff`` in 54 minutes on 15
+cores (flow at 8 threads, sign-off with 8 cores), with the provenance ``commit
+4f1a35b ... tree clean``. It rebuilt the routed database of r14 byte for byte, its
+netlist and chain list have the sums below, and sign-off compared its figures with
+the record that r14 wrote (run r15). The layout's development is recorded in r14.
 
 Sign-off
 ~~~~~~~~
 
 ::
 
-  SIGNOFF PASS mezdra: 30 passed; not applicable: frozen, levels, faults, record
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS mezdra: 31 passed; not applicable: frozen, levels, faults
   failed steps: none
   signoff: 9 passed, 0 failed
 
@@ -179,8 +184,9 @@ Open items
 signoff/pending is empty.
 
 * The kit's extra DRC rules run on the release GDS in a configuration of their own
-  (signoff/mezdra_extra_rules.toml, ``--only drc``), about four hours. Their record
-  is r16.
+  (signoff/mezdra_extra_rules.toml, ``--only drc``). They had not ended when this
+  was written: seven of their nine parts found no marker outside the kit's cells,
+  and the longest, about four hours on one core, was still running (run r16).
 * Two mutants of the default draw survive: the CORDIC decision at N = 0, argued
   and not proven, and a frame-0 bit of Mf that is never read before a write that
   sets it. Draws with seeds 2 to 5 leave 17 more that change no output in a legal

@@ -158,3 +158,23 @@ figures are marked as such. Area is the placed standard-cell area.
      - 0
      - 0.40
      - r14_release_2_1_layout.rst
+   * - r15
+     - 4f1a35b
+     - release 2.1 from a clean checkout: SIGNOFF PASS with the record compared, 9 of 9 own steps; CI on a clean clone
+     - 0.212 (sign-off, same layout as r14)
+     - 0
+     - 0.071 (sign-off)
+     - 0
+     - 0
+     - 0.40
+     - r15_release_2_1_clean.rst
+   * - r16
+     - 4f1a35b
+     - the kit's extra rules in sign-off on the release 2.1 GDS (see the record for its state)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - see record
+     - 0.40
+     - r16_extra_rules_2_1.rst

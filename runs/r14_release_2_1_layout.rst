@@ -111,6 +111,10 @@ pads packed at the middle of each row as before. The final layout measures::
   PASS  outline_aspect  height over width 1.5000, target 1.5 within 0.001
   PASS  utilization_pct  51.78% of the core, target 52% within 0.5 points
 
+The spare-cell stage again placed 424 cells in 53 clusters. With fewer registers in
+the lanes, its tiles with the most logic hold 50 logic cells or more, against 91 in
+2.0.
+
 Clock tree
 ----------
 
@@ -134,7 +138,7 @@ routed layout read::
 against 2.0's maximum of 3.030 and skew of 0.546 on the same report, and lane 1's
 SRAMs led their capture registers by only 0.31 to 0.41 ns. A second try hung the
 band tap on the first SRAM clock buffer instead. At the tree stage its 160 sinks
-still came 0.44 ns later than 2.0's lanes, because that buffer also drives the
+still came about 0.48 ns later than 2.0's lanes, because that buffer also drives the
 500 um wire down the spine, and it was stopped there. The tree that stands gives
 the gate the two loads that it had in 2.0, its SRAM chain and one buffer beside it,
 and that buffer drives the channel tap and the band tap. The balance target at the
@@ -349,6 +353,6 @@ stopped as it must::
 Not run here
 ------------
 
-* The kit's extra rules ran on the release GDS in a run of their own (r16).
+* The kit's extra rules on the release GDS, in a run of their own (r16).
 * The clean-checkout run of the release commit is r15.
 
