@@ -185,7 +185,7 @@ signoff/pending is empty.
 
 * The kit's extra DRC rules run on the release GDS in a configuration of their own
   (signoff/mezdra_extra_rules.toml, ``--only drc``). They had not ended when this
-  was written: seven of their nine parts found no marker outside the kit's cells,
+  was written: eight of their nine parts found no marker outside the kit's cells,
   and the longest, about four hours on one core, was still running (run r16).
 * Two mutants of the default draw survive: the CORDIC decision at N = 0, argued
   and not proven, and a frame-0 bit of Mf that is never read before a write that

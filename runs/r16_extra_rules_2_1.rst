@@ -16,7 +16,8 @@ State at the time of writing
 ----------------------------
 
 The deck runs in nine parts. In r12 the longest, extra4, took 237 minutes on one
-core. Seven parts had ended on the final GDS, and eight on the first one:
+core. At 10:13 eight parts had ended on each GDS, and extra4 was still running on
+both:
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ core. Seven parts had ended on the final GDS, and eight on the first one:
      - 0
      - 0
    * - extra0
-     - running
+     - 0 (87 minutes)
      - 0
    * - extra4
      - running
