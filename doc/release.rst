@@ -316,7 +316,8 @@ named:
   the skew itself. The clock-tree report and sign-off judge it after: core_clk skew
   is 0.572 ns at slow against 0.6, and the scan hop into that register has the
   chip's smallest hold, 0.054 ns at fast. Its cause, a leaf net of the tree across
-  the lane channel, needs a new layout (design review, Z4).
+  the lane channel, needed a new layout and is fixed in release 2.1 (design review,
+  Z4).
 
 Release 1.1
 -----------
