@@ -37,6 +37,14 @@ input hold, bit-mask hold and read slack), make sram-access on the final netlist
 and the TopMetal2 spacing and outline checks. The record in runs/signoff.csv was
 written again in r14, because the new RTL and layout move its figures.
 
+The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, ran on the
+release GDS (SHA-256 3597875222539b4f...) in a configuration of their own
+(signoff/mezdra_extra_rules.toml, ``--only drc``, 6 cores). They passed with 862
+rules and the density rules in 3 h 43 min, with no marker outside the kit's cells
+(run r16)::
+
+  PASS  drc          3 of 3 items passed, 13396 s
+
 Power
 ~~~~~
 
@@ -181,12 +189,8 @@ list.
 Open items
 ~~~~~~~~~~
 
-signoff/pending is empty.
+signoff/pending is empty. This stands, as described in the testbench notes:
 
-* The kit's extra DRC rules run on the release GDS in a configuration of their own
-  (signoff/mezdra_extra_rules.toml, ``--only drc``). They had not ended when this
-  was written: eight of their nine parts found no marker outside the kit's cells,
-  and the longest, about four hours on one core, was still running (run r16).
 * Two mutants of the default draw survive: the CORDIC decision at N = 0, argued
   and not proven, and a frame-0 bit of Mf that is never read before a write that
   sets it. Draws with seeds 2 to 5 leave 17 more that change no output in a legal

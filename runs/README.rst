@@ -170,11 +170,11 @@ figures are marked as such. Area is the placed standard-cell area.
      - r15_release_2_1_clean.rst
    * - r16
      - 4f1a35b
-     - the kit's extra rules in sign-off on the release 2.1 GDS (see the record for its state)
+     - the kit's extra rules in sign-off on the release 2.1 GDS
      - not timed
      - not timed
      - not timed
      - not routed
-     - see record
+     - extra rules in sign-off on 2.1: 0
      - 0.40
      - r16_extra_rules_2_1.rst
