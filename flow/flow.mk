@@ -31,11 +31,20 @@ FLOW_SDC_PARTS = $(wildcard $(dir $(MEZDRA_SDC))mezdra_*.sdc)
 SYNTH_INPUTS = $(sort $(wildcard $(MEZDRA_RTL)/*.sv) $(FLOW_SDC_PARTS))
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl pdn.tcl pad_feeds.tcl tracks.tcl fastroute.tcl scan_common.tcl scan_replace.tcl)
 PLACE_INPUTS = $(addprefix $(FLOW_SOURCE)/,scan_common.tcl scan_stitch.tcl spare_cells.tcl supplies.tcl)
-CTS_INPUTS = $(addprefix $(FLOW_SOURCE)/,clock_tree.tcl clock_pins.tcl post_cts.tcl)
-ROUTE_INPUTS = $(addprefix $(FLOW_SOURCE)/,pre_global_route.tcl global_route.tcl post_route.tcl)
-TAP_INPUTS = $(addprefix $(FLOW_SOURCE)/,height_tap.sh height_tap.tcl height_tap_apply.tcl eco_steps.tcl)
-SLEW_INPUTS = $(addprefix $(FLOW_SOURCE)/,clock_slew.sh clock_slew.tcl eco_steps.tcl)
-FINAL_INPUTS = $(addprefix $(FLOW_SOURCE)/,place_report.tcl clock_report.tcl clock_wires.tcl clock_pins.tcl)
+
+# From the tree on, each list names every file of this repository that the
+# stage's scripts and its reports source. The place report reads no clock
+# setting, since the tree is not built yet.
+STAGE_REPORT = place_report.tcl clock_wires.tcl clock_pins.tcl
+CLOCK_REPORT = clock_report.tcl clock_wires.tcl
+ECO_ROUTE = eco_steps.tcl fastroute.tcl pre_global_route.tcl
+flow_files = $(FLOW_SDC_PARTS) $(addprefix $(FLOW_SOURCE)/,$(sort $(1)))
+PLACE_REPORT_INPUTS = $(FLOW_SOURCE)/place_report.tcl
+CTS_INPUTS = $(call flow_files,clock_tree.tcl clock_wires.tcl post_cts.tcl clock_pins.tcl $(STAGE_REPORT) $(CLOCK_REPORT))
+ROUTE_INPUTS = $(call flow_files,pre_global_route.tcl global_route.tcl post_route.tcl $(STAGE_REPORT))
+TAP_INPUTS = $(call flow_files,height_tap.sh height_tap.tcl height_tap_apply.tcl $(ECO_ROUTE))
+SLEW_INPUTS = $(call flow_files,clock_slew.sh clock_slew.tcl $(ECO_ROUTE))
+FINAL_INPUTS = $(call flow_files,$(STAGE_REPORT) $(CLOCK_REPORT))
 
 $(FLOW_STAMPS)/synth.hash: FORCE
 	@mkdir -p $(@D)
@@ -50,6 +59,11 @@ $(FLOW_STAMPS)/floorplan.hash: FORCE
 $(FLOW_STAMPS)/place.hash: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(PLACE_INPUTS) | sed 's| .*/| |'; $(call config_part,PLACE,CTS); } >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/place_report.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(PLACE_REPORT_INPUTS) | sed 's| .*/| |' >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/cts.hash: FORCE
@@ -98,7 +112,7 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.do
 	$(ORFS) do-place
 	touch $@
 
-$(FLOW_STAMPS)/place_report.done: $(FLOW_STAMPS)/place.done $(FLOW_SOURCE)/place_report.tcl
+$(FLOW_STAMPS)/place_report.done: $(FLOW_STAMPS)/place_report.hash $(FLOW_STAMPS)/place.done
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/place_report.tcl RUN_LOG_NAME_STEM=3_report
 	touch $@
 
