@@ -577,14 +577,15 @@ stopped during either reset.
      - nothing
      - dropped before 2 cam_clk periods, accepted from 8 periods
 
-A word in between may be dropped or accepted whole, so the camera should send only
-idle words until the accepted period. A configuration write is applied completely or
-not at all, even when cam_rst_n cuts into it. A scan that a reset abandons gives no
-heights.
+A word in between may be dropped or accepted whole, and every word after an accepted
+one is accepted, so the camera should send only idle words until the accepted
+period. A configuration write is applied completely or not at all, even when
+cam_rst_n cuts into it. A scan that a reset abandons gives no heights.
 
 The height outputs take core_rst_n synchronously. hgt_valid and hgt_data go low by
-the third core_clk rising edge of the reset, hgt_clk stops low, and after the release
-hgt_clk restarts with whole phases.
+the third core_clk rising edge of the reset and hgt_clk is low from the falling edge
+after it. After the release hgt_clk toggles again with whole phases from the falling
+edge after the third rising edge at the latest.
 
 The bench runs cam_reset, core_reset, reset_sweep, output_reset and first_access
 cover these rules, and every bench run passed in r14. reset_sweep asserts cam_rst_n,
@@ -613,8 +614,9 @@ The motion controller relies on this timing:
 * A start command sent during a scan or a readout is held, and at most one is held.
 
 The objective can therefore return during the readout, because lines are discarded
-then. The next scan begins with the first line at least 2,100 core cycles (21 us at
-100 MHz) after the last word.
+then. A held scan begins with the first line that starts 2,100 core cycles (21 us at
+100 MHz) or more after the last word, or with an earlier one that starts 2,048 cycles
+or more after it.
 
 .. list-table::
    :header-rows: 1
@@ -642,8 +644,9 @@ then. The next scan begins with the first line at least 2,100 core cycles (21 us
 
 The camera must keep three rules for the counts to hold. Every line has exactly
 1,024 pixel words, at least 8 cam_clk periods with cam_lv low follow every line and
-every configuration packet, and cam_clk stays within 100 ppm of 50 MHz. A line of
-another length puts the following pixels at wrong positions until the next reset.
+every configuration packet of more than four writes, and cam_clk stays within 100
+ppm of 50 MHz. A line of another length puts the following pixels at wrong positions
+until the next reset.
 
 Known limits and open items
 ---------------------------

@@ -154,7 +154,8 @@ shorter or longer than 1,024 words puts the following pixels at the wrong positi
 until the next reset.
 
 Each line and each configuration packet must be followed by at least 8 cam_clk
-periods with cam_lv low. A configuration packet holds at most 16 writes, because the
+periods with cam_lv low. A packet of at most four writes may be followed by a line
+after fewer idle periods. A configuration packet holds at most 16 writes, because the
 part takes a configuration write in two core cycles while the camera sends one word
 per core cycle. The camera clock must be within 100 ppm of 50 MHz and the
 core clock within 100 ppm of 100 MHz. With these bounds the camera FIFO never
@@ -253,9 +254,10 @@ commands therefore never meet in one cycle, and the order on the bus decides:
 * In one packet, a start followed by a withdraw leaves nothing held, and a withdraw
   followed by a start leaves the start held.
 * A withdraw that comes before word 0 of the next line on the bus discards the held
-  command before word 0 is decoded, so no scan starts with that line. This holds for
-  any gap between them, even one shorter than the 8 idle periods that a packet
-  needs.
+  command before word 0 is decoded, so no scan starts with that line. This holds at
+  every gap that the camera bus allows.
+* A start that comes before word 0 of a line on the bus, at any such gap, starts its
+  scan with that line if the part is idle.
 * When word 0 comes first, the scan has already started and the held command is
   used up, so the withdraw that follows has no effect.
 
@@ -292,10 +294,10 @@ is not fixed. While hgt_valid is low hgt_data is 0.
 
 A height is an unsigned 12.8 fixed-point number of frame steps, counted from the
 start of frame 0, in the range 0x00000 to 0xFFFFE. A pixel without a valid height is
-sent as 0xFFFFF. This happens when the pixel's envelope peak is at the first or last
-frame that gives a modulation, when its peak modulation is below THRESHOLD, when the
-fit has a zero denominator, or when its height is outside the range. The plan
-defines the arithmetic bit for bit.
+sent as 0xFFFFF. This happens when the pixel has no envelope peak, when its peak is
+at the first or last frame that gives a modulation, when its peak modulation is
+below THRESHOLD, when the fit has a zero denominator, or when its height is outside
+the range. The plan defines the arithmetic bit for bit.
 
 Resets
 ------
@@ -319,6 +321,9 @@ at least 100 ns while core_clk runs. cam_clk may be stopped during either reset.
 A scan that a reset abandons gives no heights. The SRAM contents are not cleared,
 because frame 0 of every scan writes each pixel's whole state.
 
+A word captured 400 ns or more before cam_rst_n asserts has taken effect. Of the
+words captured later, the latest ones in bus order may be lost.
+
 While either reset is asserted, and for a short time after it is released, no camera
 word is accepted:
 
@@ -329,15 +334,18 @@ word is accepted:
   the release are dropped, and words captured eight periods or more after it are
   accepted.
 
-A word in between may be dropped or accepted whole. A configuration write is applied
-completely or not at all, even when cam_rst_n is asserted during the write. The
-camera should send nothing but idle words until the period in which words are
-accepted.
+A word in between may be dropped or accepted whole, and every word after an accepted
+one is accepted. If cam_clk is stopped at the release, the camera must send only
+idle words until eight periods after its first edge, and words from then on are
+accepted. A configuration write is applied completely or not at all, even when
+cam_rst_n is asserted during the write. The camera should send nothing but idle
+words until the period in which words are accepted.
 
 When core_rst_n is asserted, hgt_valid and hgt_data go low at the third core_clk
-rising edge at the latest, and hgt_clk stops low. The outputs change only at core_clk
-rising edges, so the pins never show a partial height. After release hgt_clk starts
-toggling again with whole phases.
+rising edge at the latest, and hgt_clk is low from the falling edge that follows it.
+hgt_valid and hgt_data change only at core_clk rising edges, so the pins never show a
+partial height. After the release hgt_clk toggles again, with whole phases, from the
+falling edge after the third core_clk rising edge at the latest.
 
 Test modes
 ----------
