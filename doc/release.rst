@@ -13,12 +13,12 @@ only by the readout (plan, section "Pixel state"). Frame 0 reads nothing, and th
 lane clocks stop while a start command waits for a line. The bench and its cases
 are release 2.0's, byte for byte. With 514 registers fewer the outline was
 recomputed, so the die is 2,404 x 3,606 um and the pads keep their order, cells and
-pitch (integration notes, Pads). It is built by commit 4f1a35b. A clean checkout
-of that commit with an empty build folder ran ``make signoff`` in 54 minutes on 15
-cores (flow at 8 threads, sign-off with 8 cores), with the provenance ``commit
-4f1a35b ... tree clean``. It rebuilt the routed database of r14 byte for byte, its
+pitch (integration notes, Pads). It is built by commit dc0fee7. A clean checkout
+of that commit with an empty build folder ran ``make signoff`` in 96 minutes on
+15 cores (flow at 8 threads, sign-off with 8 cores), with the provenance ``commit
+dc0fee7 ... tree clean``. It rebuilt the routed database of r14 byte for byte, its
 netlist and chain list have the sums below, and sign-off compared its figures with
-the record that r14 wrote (run r15). The layout's development is recorded in r14.
+the record that r14 wrote (run r17). The layout's development is recorded in r14.
 
 Sign-off
 ~~~~~~~~
@@ -180,7 +180,8 @@ rebuilt from this layout. The LEF and the pad list give the new die. The mode SD
 are those of 2.0. The GDS, netlist, chain list and SPEF are build products in
 build/views, and their SHA-256 sums from r14 are kept in doc/sums/release_2_1.csv,
 which the release-sums step of ``make signoff`` reads for the netlist and the chain
-list.
+list. The GDS and the SPEF files carry their time of writing, so a rebuild gives
+other sums for them.
 
 .. csv-table::
    :file: sums/release_2_1.csv

@@ -178,3 +178,13 @@ figures are marked as such. Area is the placed standard-cell area.
      - extra rules in sign-off on 2.1: 0
      - 0.40
      - r16_extra_rules_2_1.rst
+   * - r17
+     - dc0fee7
+     - every stage's input list names the files that its scripts and reports source, an edit of clock_wires.tcl reruns the tree; release 2.1 from a clean checkout: SIGNOFF PASS with the record compared, 9 of 9 own steps; CI on a clean clone
+     - 0.212 (sign-off, same layout as r14)
+     - 0
+     - 0.071 (sign-off)
+     - 0
+     - 0
+     - 0.40
+     - r17_stage_inputs.rst

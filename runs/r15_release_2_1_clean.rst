@@ -1,9 +1,9 @@
 r15: release 2.1 from a clean checkout
 ======================================
 
-A fresh clone of commit 4f1a35b, beside the shared folder, with build/ a link to an
-empty folder, ran ``make signoff`` with 8 cores on the 15-core machine. The extra
-rules of r16 ran beside it on one or two cores. The provenance reads::
+A fresh clone of commit 4f1a35b, with build/ a link to an empty folder, ran ``make
+signoff`` with 8 cores on the 15-core machine. The extra rules of r16 ran beside it
+on one or two cores. The provenance reads::
 
   commit 4f1a35bc9b48cc45252a859f0c1da1fab8d6abcc
   started 2026-12-27T09:10:42Z

@@ -3,8 +3,9 @@ r16: the kit's extra rules on the release 2.1 GDS
 
 signoff/mezdra_extra_rules.toml is the release configuration with
 ``decks.extra_rules = true``, the same locked limits and a patience of 12. It ran
-with ``--only drc`` and 6 cores on a copy of the final filled GDS of r14, the GDS
-that the clean checkout of r15 rebuilt byte for byte::
+with ``--only drc`` and 6 cores on a copy of the final filled GDS of r14, streamed
+from the routed database that the clean checkout of r15 rebuilt byte for byte. The
+GDS itself carries its time of writing, so a rebuild gives other bytes::
 
   6_final_fill.gds  3597875222539b4f8e8e2bbc2b743be38f68a5d940a00983bb94e7bbef72f6e9
   6_final.odb       143e928b05ca4332f6b5af8a9d5671dbb045618d3536ae5634036a81e4a25467
