@@ -642,11 +642,16 @@ or more after it.
      - met (r14)
      - every bench run
 
-The camera must keep three rules for the counts to hold. Every line has exactly
-1,024 pixel words, at least 8 cam_clk periods with cam_lv low follow every line and
-every configuration packet of more than four writes, and cam_clk stays within 100
-ppm of 50 MHz. A line of another length puts the following pixels at wrong positions
-until the next reset.
+The camera must keep these rules for the counts to hold:
+
+* Every line has exactly 1,024 pixel words.
+* At least 8 cam_clk periods with cam_lv low follow every line and every
+  configuration packet, except a packet of at most four writes that a line follows.
+* A configuration packet holds at most 16 writes.
+* cam_clk stays within 100 ppm of 50 MHz.
+
+A line of another length puts the following pixels at wrong positions until the next
+reset.
 
 Known limits and open items
 ---------------------------
