@@ -490,15 +490,18 @@ with 0.277 ns of setup at fast against 0.055 ns of hold at slow. Since release 2
 starts the divider 0.2 ns behind the output registers, near where the routed 2.0
 layout settled, with two buffers and no delay cell. The tap step can change the
 masters of the cells that the clock-tree stage placed but not their number, so their
-number sets its range and its step. From a start at 0.3 ns the first 2.1 layout got
-three cells, and even their fastest masters left the window at 0.249 ns of setup and
-0.136 ns of hold. A single delay cell then gave steps of 0.11 ns, and the step
-stopped with setup 0.168 and hold 0.277 ns, as it must when the sides cannot be
-brought within 0.05 ns (r14). The tap is therefore
-set again on the routed layout, before the final stage. The tap step extracts the
-layout with the flow's rules and times the height bus against both edges of hgt_clk,
-one corner a session. It tries every choice of buffer or delay cell for each of the
-tap's delay cells and takes the choice whose worse side is largest. The swapped cells
+number sets its range. From a start at 0.3 ns the first 2.1 layout got three cells,
+and even their fastest masters left the window at 0.249 ns of setup and 0.136 ns of
+hold. A single delay cell then gave steps of 0.11 ns, and the step stopped with setup
+0.168 and hold 0.277 ns, as it must when the sides cannot be brought within 0.05 ns
+(r14). With two cells the steps near the balance were still 0.12 ns apart on the
+layout with fillers beside the supply pads (r19), so the step also sizes the buffer
+that drives the divider, which moves the window by 5 to 75 ps a size. The tap is
+therefore set again on the routed layout, before the final stage. The tap step
+extracts the layout with the flow's rules and times the height bus against both
+edges of hgt_clk, one corner a session. It tries every choice of buffer or delay cell
+for each of the tap's delay cells, and of buffer size for the divider's buffer, and
+takes the choice whose worse side is largest. The swapped cells
 are legalized with every other cell held, and their nets are routed again. The step
 repeats until the setup and hold sides are within 0.05 ns of each other, for at most
 three rounds, and fails otherwise. The divider offset stays within its band of 0.3
@@ -718,7 +721,8 @@ come) and 2.113 mm2 of SRAM, which need a core of 4.848 mm2 at 52%. The smallest
 die of aspect 1.5 with whole-micron edges whose core, on the same grids and with the
 same margins, holds that area is 2,404 x 3,606 um (8.669 mm2), with a core of
 1,683.84 x 2,880.36 um. Its east row has 2,966 um between the corner cells and
-still holds its 36 pads at the same 80 um pitch, and the side columns beside each
+still holds its 36 pads, which take 2,908 um with a 1 um filler on each side of
+every supply pad that faces another pad (see Pads), and the side columns beside each
 SRAM row shrink from about 101 to 96 um. No cell was added to hold the figure.
 
 ::
@@ -772,8 +776,10 @@ edge one. The east edge has one IOVDD/IOVSS pair for every four outputs, so it c
 cannot hold at the frozen outline goes to the south edge, which then has three. The
 core grid is fed from all four edges through its ring, and r03 showed 0.34% of static
 drop with two pairs on every edge, so one pair fewer on the east leaves the drop far
-inside its 3%. An I/O filler separates supply pads that would otherwise abut. The pad
-list in ring order is in the integration notes.
+inside its 3%. Some of the kit's supply pads break its contact and TopVia2 spacing
+rules (Cnt.b, TV2.b) where they abut another pad, so every supply pad has a 1 um I/O
+filler on each side that faces another pad. The pad list in ring order is in the
+integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -811,6 +817,25 @@ Metal1 rails, Metal5 straps over the SRAMs to their Metal4 supply pins, TopMetal
 vertical and TopMetal2 horizontal straps, and a TopMetal1/TopMetal2 ring fed from the
 supply pads. Static drop is within 3% per rail. TopMetal2 lines over 5 um wide keep
 5 um to a neighbour that runs beside them for over 50 um.
+
+Antennas
+--------
+
+The router's antenna check and repair count the driver of a net as protecting every
+gate on it from the first metal up, and they passed nets into the SRAMs whose gates
+break the kit's ratio limit of 200 in the GDS. A driver or diode protects a gate only
+from the layer that joins it to the net, and an address net that reaches an SRAM on
+a long Metal2 run collects its charge before the driver is joined. A diode
+(sg13g2_antennanp) is therefore placed beside every SRAM input, in the first row
+outside the halo, and beside every gate that an SRAM output drives. The two clock
+pins of each SRAM are left out, because with diodes beside them the router moved each
+lane's SRAM clock net onto other layers and its pins' slew rose from 0.10-0.12 to
+0.14-0.17 ns at the typical corner, over the slew step's limit (r19). The diodes go in
+after the tree is built, and the repairs at global routing and after detailed
+routing add one wherever a new buffer leaves an SRAM pin without a diode on its net
+within 40 um. ``make antenna-gds`` judges the filled GDS with a copy of the kit's
+antenna deck that counts a diode only from the layer that joins it, with the wiring
+and gates inside the SRAMs and pads.
 
 Fill
 ----

@@ -66,6 +66,7 @@ if { $step eq "measure" } {
 
 # BUFFERS
 source [file join [file dirname [info script]] eco_steps.tcl]
+source [file join [file dirname [info script]] block_diodes.tcl]
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set stream [open $::env(SLEW_PINS)]
@@ -97,6 +98,9 @@ dict for { name pins } $pins_by_net {
     odb::dbWire_destroy $wire
   }
 }
+set diodes [add_block_diodes]
+unroute_cells $diodes
+lappend changed {*}$diodes
 global_connect
 
 place_alone $changed

@@ -113,7 +113,9 @@ foreach edge {w e n s} {
     incr index
   }
 
-  # Packed at the middle of the row, a 1 um filler between two supply pads
+  # Packed at the middle of the row. Some of the kit's supply pads break the
+  # contact and TopVia2 spacing rules where they abut another pad, so every
+  # supply pad gets a 1 um filler on each side that faces a pad.
   foreach row [$block getRows] {
     if { [$row getName] eq $rows($edge) } {
       set bbox [$row getBBox]
@@ -130,7 +132,8 @@ foreach edge {w e n s} {
   set width 0
   set previous ""
   foreach pad $sequence {
-    if { [lsearch -exact $supply_pads $pad] >= 0 && [lsearch -exact $supply_pads $previous] >= 0 } {
+    if { $previous ne "" && ([lsearch -exact $supply_pads $pad] >= 0
+                              || [lsearch -exact $supply_pads $previous] >= 0) } {
       incr width
     }
     lappend offsets $width

@@ -35,15 +35,15 @@ PLACE_INPUTS = $(addprefix $(FLOW_SOURCE)/,scan_common.tcl scan_stitch.tcl spare
 # From the tree on, each list names every file of this repository that the
 # stage's scripts and its reports source. The place report reads no clock
 # setting, since the tree is not built yet.
-STAGE_REPORT = place_report.tcl clock_wires.tcl clock_pins.tcl
+STAGE_REPORT = place_report.tcl clock_wires.tcl clock_pins.tcl block_diodes.tcl
 CLOCK_REPORT = clock_report.tcl clock_wires.tcl
 ECO_ROUTE = eco_steps.tcl fastroute.tcl pre_global_route.tcl
 flow_files = $(FLOW_SDC_PARTS) $(addprefix $(FLOW_SOURCE)/,$(sort $(1)))
 PLACE_REPORT_INPUTS = $(FLOW_SOURCE)/place_report.tcl
-CTS_INPUTS = $(call flow_files,clock_tree.tcl clock_wires.tcl post_cts.tcl clock_pins.tcl $(STAGE_REPORT) $(CLOCK_REPORT))
-ROUTE_INPUTS = $(call flow_files,pre_global_route.tcl global_route.tcl post_route.tcl $(STAGE_REPORT))
+CTS_INPUTS = $(call flow_files,clock_tree.tcl clock_wires.tcl post_cts.tcl clock_pins.tcl block_diodes.tcl $(STAGE_REPORT) $(CLOCK_REPORT))
+ROUTE_INPUTS = $(call flow_files,pre_global_route.tcl global_route.tcl post_route.tcl block_diodes.tcl $(STAGE_REPORT))
 TAP_INPUTS = $(call flow_files,height_tap.sh height_tap.tcl height_tap_apply.tcl $(ECO_ROUTE))
-SLEW_INPUTS = $(call flow_files,clock_slew.sh clock_slew.tcl $(ECO_ROUTE))
+SLEW_INPUTS = $(call flow_files,clock_slew.sh clock_slew.tcl block_diodes.tcl $(ECO_ROUTE))
 FINAL_INPUTS = $(call flow_files,$(STAGE_REPORT) $(CLOCK_REPORT))
 
 $(FLOW_STAMPS)/synth.hash: FORCE
@@ -124,12 +124,12 @@ clock_report = for corner in slow fast; do \
       $(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/clock_report.tcl RUN_LOG_NAME_STEM=$(1)_clock_$$corner \
       || exit 1; \
   done
-CTS_LINES = ^(clock|sram|height|Clock (delay|pins)|Worst slack|tns|Design area)|RSZ-00(32|40|51|62|64)
-GRT_LINES = ^(Worst slack|tns|Design area)|GRT-0(096|101|103|115)|[Oo]verflow|ANT-|[Aa]ntenna
-ROUTE_LINES = DRT-0199|[Vv]iolations|[Aa]ntenna|ANT-|Elapsed
+CTS_LINES = ^(clock|sram|height|Clock (delay|pins)|Worst slack|tns|Design area|Block diodes)|RSZ-00(32|40|51|62|64)
+GRT_LINES = ^(Worst slack|tns|Design area|Block diodes)|GRT-0(096|101|103|115)|[Oo]verflow|ANT-|[Aa]ntenna
+ROUTE_LINES = DRT-0199|[Vv]iolations|[Aa]ntenna|ANT-|Elapsed|^Block diodes
 TAP_LINES = ^tap|[Vv]iolations|ANT-
-SLEW_LINES = ^clock slew|[Vv]iolations|ANT-
-FINAL_LINES = ^(clock|sram|height|Worst slack|tns|Design area)|PSM-00(40|69)
+SLEW_LINES = ^clock slew|[Vv]iolations|ANT-|^Block diodes
+FINAL_LINES = ^(clock|sram|height|Worst slack|tns|Design area|Block diodes)|PSM-00(40|69)
 key_lines = grep -hE '$(2)' $(addprefix $(FLOW_WORK)/logs/ihp-sg13g2/mezdra/base/,$(1)) \
   >$(FLOW_WORK)/mezdra_$(3).txt
 

@@ -26,6 +26,10 @@ if { $corner eq "fast" } {
 read_spef $::env(TAP_SPEF)
 
 # TAP CELLS
+# The delay cells that the clock-tree stage put ahead of the divider's buffer,
+# and that buffer, which drives the divider alone. A delay cell moves the
+# window by 0.05 to 0.15 ns a step, too coarse to balance it on every layout,
+# and the buffer's size moves it by a few tens of ps.
 set chain {}
 foreach cell [get_cells -quiet clock_delay_divider_*] {
   if { [regexp {^clock_delay_divider_\d+$} [get_full_name $cell]] } {
@@ -35,16 +39,28 @@ foreach cell [get_cells -quiet clock_delay_divider_*] {
 if { [llength $chain] == 0 || [llength $chain] > 3 } {
   error "expected one to three divider tap cells, found [llength $chain]"
 }
+set divider_buffer {}
+foreach cell [get_cells -quiet clock_divider_*] {
+  if { [regexp {^clock_divider_\d+$} [get_full_name $cell]] } {
+    lappend divider_buffer $cell
+  }
+}
+if { [llength $divider_buffer] != 1 } {
+  error "expected one divider buffer, found [llength $divider_buffer]"
+}
+lappend chain [lindex $divider_buffer 0]
 set current [lmap cell $chain { get_property $cell ref_name }]
 puts "tap cells: [lmap cell $chain { get_full_name $cell }] ($current)"
 
 # Each choice keeps the cell's A and X pins, so the extracted wiring stays valid
-set masters {
+set delay_masters {
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 }
+set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set choices [list {}]
-foreach cell $chain {
+for { set index 0 } { $index < [llength $chain] } { incr index } {
+  set masters [expr { $index == [llength $chain] - 1 ? $buffer_masters : $delay_masters }]
   set longer {}
   foreach choice $choices {
     foreach master $masters {

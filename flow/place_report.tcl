@@ -26,6 +26,13 @@ if { $stage in {route final} } {
 # PLACEMENT
 report_design_area
 check_placement -verbose
+if { $stage ni {place} } {
+  source [file join [file dirname [info script]] block_diodes.tcl]
+  set missing [missing_block_diodes]
+  if { [llength $missing] > 0 } {
+    puts "Block diodes missing: [lrange $missing 0 19]"
+  }
+}
 
 # SUPPLIES
 foreach net {VDD VSS} {

@@ -210,11 +210,10 @@ set sinks(divider) [group_sinks [get_pins [get_full_name $divider_buffer]/X]]
 # about 0.2 ns, so that the forwarded clock sits near the middle of its
 # window and the divider still lies within the domain's skew. The tap step on
 # the routed layout then moves it either way, but it can only swap the masters
-# of the cells placed here, and their number sets its range and its step. The
-# divider therefore gets exactly two buffers, the pair that the routed release
-# 2.0 ended with. On release 2.1 three cells were still too late with their
-# fastest masters, and one delay cell left steps of 0.11 ns, too coarse to
-# bring the window's sides within 0.05 ns.
+# of the cells placed here and of the divider's own buffer, so their number
+# sets its range. The divider therefore gets exactly two buffers, the pair
+# that the routed release 2.0 ended with. On release 2.1 three cells were still
+# too late with their fastest masters.
 set target -1e9
 foreach name {lane0 lane0_band lane1 lane1_band readout core} {
   set target [expr { max($target, [group_mean $sinks($name) $core_period]) }]
@@ -366,3 +365,10 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 check_clock_pins repair
+
+# ANTENNA DIODES
+source [file join [file dirname [info script]] block_diodes.tcl]
+add_block_diodes
+global_connect
+detailed_placement
+check_placement -verbose

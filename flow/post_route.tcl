@@ -3,6 +3,7 @@
 # hold margin that global routing left, so design rules and timing are
 # repaired once more on the extracted wiring. Changed and moved cells are
 # then placed again and their nets routed incrementally.
+source [file join [file dirname [info script]] block_diodes.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route_extracted.spef
@@ -67,6 +68,10 @@ puts "Post-route repair: [buffer_loaded_nets] long nets buffered at their driver
 # The route stage clears the flow's margins, so they are given here. The
 # extraction is nominal while sign-off scales capacitance by 12% either way.
 repair_timing -setup_margin 0 -hold_margin 0.08 -repair_tns 100 -match_cell_footprint -verbose
+
+# A buffer in front of an SRAM pin leaves its diode on the driver's side
+add_block_diodes
+global_connect
 detailed_placement
 check_placement -verbose
 
@@ -109,7 +114,9 @@ set before [net_signatures]
 global_route -start_incremental
 set buffered [buffer_loaded_nets]
 puts "Post-route repair: $buffered long nets buffered on the routed wiring"
-if { $buffered > 0 } {
+set diodes [llength [add_block_diodes]]
+global_connect
+if { $buffered > 0 || $diodes > 0 } {
   detailed_placement
   check_placement -verbose
   route_changes $before

@@ -214,6 +214,36 @@ foreach bterm [$block getBTerms] {
 }
 result pad_sides [expr { [llength $wrong] == 0 && $pads == 67 }] "$pads signal pads, misplaced: $wrong"
 
+# Some of the kit's supply pads break its spacing rules where they abut another
+# pad, so each has a filler on every side that faces one.
+set ring_pads {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
+    lappend ring_pads $inst
+  }
+}
+set supply_pads 0
+set abutting {}
+foreach pad $ring_pads {
+  if { [[$pad getMaster] getName] ni {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss} } {
+    continue
+  }
+  incr supply_pads
+  set a [$pad getBBox]
+  foreach other $ring_pads {
+    set b [$other getBBox]
+    set side_x [expr { [$a xMax] == [$b xMin] || [$a xMin] == [$b xMax] }]
+    set side_y [expr { [$a yMax] == [$b yMin] || [$a yMin] == [$b yMax] }]
+    set overlap_x [expr { min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin]) }]
+    set overlap_y [expr { min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin]) }]
+    if { ($side_x && $overlap_y > 0) || ($side_y && $overlap_x > 0) } {
+      lappend abutting "[$pad getName]:[$other getName]"
+    }
+  }
+}
+result pad_fillers [expr { [llength $abutting] == 0 && $supply_pads > 0 }] \
+  "$supply_pads supply pads, abutting another pad: $abutting"
+
 # PLACEMENT
 set unplaced 0
 foreach inst [$block getInsts] {

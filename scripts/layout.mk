@@ -9,6 +9,8 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_RESULTS ?= $(LAYOUT_ROOT)/build/flow/results/ihp-sg13g2/mezdra/base
 LAYOUT_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
 LAYOUT_GDS ?= $(LAYOUT_RESULTS)/6_final.gds
+LAYOUT_FILLED_GDS ?= $(LAYOUT_RESULTS)/6_final_fill.gds
+LAYOUT_DRC_CORES ?= 4
 LAYOUT_PENDING ?= $(LAYOUT_ROOT)/signoff/pending
 LAYOUT_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -47,7 +49,7 @@ $(LAYOUT_OWN_SPEF)/nominal.spef: $(LAYOUT_ODB) $(LAYOUT_SOURCE)/extract_parasiti
 $(LAYOUT_OWN_SPEF)/%.spef: $(LAYOUT_OWN_SPEF)/nominal.spef
 	ln -sf nominal.spef $@
 
-.PHONY: clock-tree tm2-spacing outline congestion
+.PHONY: clock-tree tm2-spacing outline congestion pad-drc antenna-gds
 
 clock-tree: $(LAYOUT_SPEF_FILES)
 	CLOCK_TREE_ODB=$(LAYOUT_ODB) \
@@ -70,6 +72,21 @@ outline:
 	OUTLINE_ODB=$(LAYOUT_ODB) OUTLINE_PENDING=$(LAYOUT_PENDING) \
 	  $(LAYOUT_OPENROAD) -no_init -no_splash -exit $(LAYOUT_SOURCE)/outline.tcl \
 	  >$(LAYOUT_OUT)/outline.txt 2>&1; status=$$?; cat $(LAYOUT_OUT)/outline.txt; exit $$status
+
+# KIT RULES THAT SIGN-OFF DOES NOT SEE
+# The kit's decks where the pad ring's cells abut, and a strict
+# copy of its antenna deck on the whole filled GDS (about a quarter of an hour).
+pad-drc:
+	mkdir -p $(LAYOUT_OUT)
+	$(LAYOUT_PYTHON) $(LAYOUT_SOURCE)/pad_drc.py $(LAYOUT_FILLED_GDS) --top mezdra \
+	  --out $(LAYOUT_OUT)/pad_drc --cores $(LAYOUT_DRC_CORES) \
+	  >$(LAYOUT_OUT)/pad_drc.txt 2>&1; status=$$?; cat $(LAYOUT_OUT)/pad_drc.txt; exit $$status
+
+antenna-gds:
+	mkdir -p $(LAYOUT_OUT)
+	$(LAYOUT_PYTHON) $(LAYOUT_SOURCE)/antenna_gds.py $(LAYOUT_FILLED_GDS) --top mezdra \
+	  --out $(LAYOUT_OUT)/antenna_gds \
+	  >$(LAYOUT_OUT)/antenna_gds.txt 2>&1; status=$$?; cat $(LAYOUT_OUT)/antenna_gds.txt; exit $$status
 
 # CONGESTION
 # Read before detailed routing, on the global-route database.

@@ -36,7 +36,7 @@ NAMES = [
     (r"clkbuf_|clkload\d|clock_", "clock tree"),
     (r"u_pad_|IO_", "pads"),
     (r"spare_", "spare cells"),
-    (r"FILLER_|ANTENNA_", "fill and antenna cells"),
+    (r"FILLER_|ANTENNA_|block_diode_", "fill and antenna cells"),
 ]
 
 # Hold buffers are placed by connectivity like other unnamed cells, so that

@@ -69,6 +69,11 @@ step sram-access make --no-print-directory sram-access-netlist SRAM_ACCESS_NETLI
     SRAM_ACCESS_REPORT=build/signoff/mezdra/report.json SRAM_ACCESS_OUT=build/tests/mezdra/sram_access
 step tm2-spacing make --no-print-directory tm2-spacing LAYOUT_RESULTS="$results" LAYOUT_OUT=build/layout_checks/mezdra
 step outline make --no-print-directory outline LAYOUT_RESULTS="$results" LAYOUT_OUT=build/layout_checks/mezdra
+# Kit rules that sign-off does not see: markers where pad cells abut, and
+# antennas through the SRAMs' own wiring and gates
+step pad-drc make --no-print-directory pad-drc LAYOUT_RESULTS="$results" LAYOUT_OUT=build/layout_checks/mezdra \
+    LAYOUT_DRC_CORES="$cores"
+step antenna-gds make --no-print-directory antenna-gds LAYOUT_RESULTS="$results" LAYOUT_OUT=build/layout_checks/mezdra
 
 # PROVENANCE
 # The record names the commit that the flow started from, and says so when the
