@@ -83,10 +83,13 @@ set changed {}
 dict for { name pins } $pins_by_net {
   set sum_x 0.0
   set sum_y 0.0
+  # The pins' own places, since an SRAM's origin lies hundreds of microns from
+  # its clock pins
   foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    set box [[$inst findITerm [get_property [get_pins $pin] lib_pin_name]] getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
   }
   set place [list [expr { $sum_x / [llength $pins] / $dbu }] [expr { $sum_y / [llength $pins] / $dbu }]]
   set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location $place \
