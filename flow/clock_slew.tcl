@@ -92,7 +92,16 @@ dict for { name pins } $pins_by_net {
     set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
   }
   set place [list [expr { $sum_x / [llength $pins] / $dbu }] [expr { $sum_y / [llength $pins] / $dbu }]]
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location $place \
+
+  # An SRAM's input hold is paid by its clock's lead, so its clock pins get the
+  # strongest buffer, whose delay takes the least of that lead. With a buf_4
+  # the bit-mask pins of lane 1's SRAM 3 missed hold by 1 ps at the typical
+  # corner.
+  set cell sg13g2_buf_4
+  if { [lsearch -regexp $pins {/[AB]_CLK$}] >= 0 } {
+    set cell sg13g2_buf_16
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $place \
     -buffer_name clock_slew_ -net_name clock_slew_net_]
   puts "clock slew: [get_full_name $buffer] drives [llength $pins] pins of $name"
   lappend changed [sta::sta_to_db_inst $buffer]
