@@ -9,21 +9,25 @@ every pixel in eight on-chip SRAMs, and after the last frame of a scan sends one
 registers are defined in the interface note (Mezdra-WLI interface), and everything
 behind them in the plan (Mezdra-WLI plan).
 
-Measured figures carry the run that produced them. Figures marked (r14) come from
-run r14, the sign-off of the release 2.1 layout (die 2404 x 3606 um), and the model
+Measured figures carry the run that produced them. Figures marked (r19) come from
+run r19, the sign-off of the release 2.1.1 layout (die 2404 x 3606 um), and the model
 figures from ``make views`` on the same layout. Figures of older runs are marked with
 theirs where the layout does not change them.
 
 Deliverables
 ------------
 
-This repository builds release 2.1, which keeps the function and pins of release
-2.0 and splits each pixel's state into a hot and a cold SRAM word, so that the
-workload draws 66.9 mW instead of 104.8 (r14). Its die is 2,404 x 3,606 um instead
-of 2,414 x 3,621 um, because 514 registers left the lanes and the outline was
-recomputed at 52% utilization. The pads keep their order, cells and pitch, and each
-moves with its die edge (Pads below). Release 2.0 is built by commit 1aa3711, and
-releases 1.0 and 1.1 by commit c965d02. The release notes keep their records.
+This repository builds release 2.1.1. It is release 2.1 with a 1 um I/O filler on
+each side of every supply pad that faces another pad, and an antenna diode beside
+every SRAM input but the clocks and beside every gate that an SRAM output drives.
+The function, pins, die and SRAM placement are release 2.1's, and the pads keep their
+order and cells, but pads beside a supply pad moved along their edge by up to 14 um
+(Pads below), so the bond plan must take the new positions. Release 2.1 kept the
+function and pins of release 2.0 and split each pixel's state into a hot and a cold
+SRAM word, so that the workload draws 66.9 mW instead of 104.8 (r14), and its die is
+2,404 x 3,606 um instead of 2,414 x 3,621 um. Release 2.1 is built by commit dc0fee7,
+release 2.0 by commit 1aa3711, and releases 1.0 and 1.1 by commit c965d02. The
+release notes keep their records.
 ``make views`` writes every view into build/views. The small views (LEF, Liberty
 models and the three mode SDCs) are also kept in views/, and the pad list in
 doc/pads.rst. Sign-off compares those committed files with a fresh build of the same
@@ -137,17 +141,17 @@ The supply pads follow three rules:
   east edge carries one.
 * The east edge carries one IOVDD/IOVSS pair for every four outputs, which gives six
   pairs for its 22 outputs.
-* An I/O filler is placed between supply pads that would otherwise abut.
+* Every supply pad has a 1 um I/O filler (sg13g2_Filler200) on each side that faces
+  another pad, because some of the kit's supply pads break its contact and TopVia2
+  spacing rules where they abut another pad.
 
-The east row is the longest. It holds 36 pads of 80 um in 2,966 um between the
-corner cells of the 2.1 die (2,981 um in 2.0). Every row is packed at the middle of
-its edge, so against release 2.0 every pad keeps its neighbours and its cell. From
-the die's lower left corner, the pads of the north and south rows sit 5 um further
-west and those of the west and east rows 7 um further south, and the north and east
-rows also follow their die edges, 15 um lower and 10 um further west. doc/pads.rst
-gives every position. Every core supply pad feeds the same
+The east row is the longest. Its 36 pads of 80 um and 28 fillers take 2,908 um of the
+2,966 um between the corner cells. Every row is packed at the middle of its edge.
+Against release 2.1 every pad keeps its neighbours and its cell, and the fillers
+move pads along their edge by up to 6 um on the north and west edges, 8 um on the
+south edge and 14 um on the east edge. doc/pads.rst gives every position. Every core supply pad feeds the same
 TopMetal1/TopMetal2 ring, so the east side of the core is fed through the ring, and
-the static drop stayed at 0.23% with one core pair on that edge (r14).
+the static drop stayed at 0.22% with one core pair on that edge (r19).
 
 Supplies and power
 ------------------
@@ -182,11 +186,11 @@ The kit has a fast view of the SRAM at -55 C only, so the fast timing model uses
      - value
    * - static IR drop per rail
      - 3%
-     - 0.23% on VDD (2.79 mV), 0.13% on VSS (r14)
+     - 0.22% on VDD (2.66 mV), 0.13% on VSS (r19)
    * - power on the workload
      -
-     - 66.9 mW at the typical corner, of which 37.5 mW in the SRAMs (r14); release 2.0
-       drew 104.8 mW
+     - 67.2 mW at the typical corner, of which 37.5 mW in the SRAMs (r19); release 2.1
+       drew 66.9 mW (r14) and release 2.0 104.8 mW
 
 Power is given for the bench's workload case, which receives two pixels per core
 cycle during a line and sends one height per core cycle in readout.
@@ -205,8 +209,8 @@ Pad timing at the pins
 Camera words are at the pins 1.5 to 5.5 ns after every cam_clk edge and are captured
 on the following edge, 10 ns later. The capture registers sit right behind their
 pads, so the pad-to-register path tracks the camera clock tree. Sign-off met the
-camera window at every corner, with the camera registers' clocks within 0.174 ns of
-each other at slow (r14). cam_clk may have 45 to 55% duty, which sign-off adds to the
+camera window at every corner, with the camera registers' clocks within 0.119 ns of
+the mean at slow (r19). cam_clk may have 45 to 55% duty, which sign-off adds to the
 half-cycle paths.
 
 Every height bit is stable at the pins from 3.5 ns before to 3.5 ns after each
@@ -215,11 +219,13 @@ rising edges, and the data change once per core cycle, so 1.5 ns of budget is le
 on each side. The hgt_clk divider is tapped after the output registers, because
 the pad's falling edge lags its rising edge, and the tap is set on the routed layout
 until both sides of the window are within 0.05 ns of each other. The offset was
-+0.215 ns at slow in func (r14). core_clk may have 48 to 52% duty, which moves every hgt_clk edge by up to
++0.178 ns at slow in func (r19). core_clk may have 48 to 52% duty, which moves every hgt_clk edge by up to
 0.2 ns against the data, and sign-off adds it to both sides of the window.
 
 The table gives sign-off's worst slack at the pins in func mode, with both duty
-extremes included (r14), beside the models' figures. The models keep only the latest
+extremes included (r19), beside the models' figures. For camera hold at the
+typical and fast corners sign-off's reports list no camera path, whose slack is
+then above the paths they list, and the table gives none. The models keep only the latest
 clock-to-output of each arc and leave out derates, uncertainty and the duty range, so
 their height figures are the data valid time before and after each hgt_clk edge,
 against the 3.5 ns that the interface asks for.
@@ -229,61 +235,61 @@ against the 3.5 ns that the interface asks for.
 
    * - window
      - corner
-     - sign-off slack (ns, r14)
-     - model (ns, r14)
+     - sign-off slack (ns, r19)
+     - model (ns, r19)
    * - camera setup
      - slow
-     - 1.97
-     - setup 0.436 rising, 0.654 falling
+     - 2.22
+     - setup 0.289 rising, 0.421 falling
    * - camera setup
      - typical
-     - 2.36
-     - setup 0.231 rising, 0.368 falling
+     - 2.54
+     - setup 0.125 rising, 0.209 falling
    * - camera setup
      - fast
-     - 2.56
-     - setup 0.099 rising, 0.224 falling
+     - 2.69
+     - setup 0.023 rising, 0.111 falling
    * - camera hold
      - slow
-     - 0.297
-     - hold 0.935 rising, 0.719 falling
+     - 0.433
+     - hold 0.809 rising, 0.665 falling
    * - camera hold
      - typical
-     - 0.704
-     - hold 0.611 rising, 0.477 falling
+     - not listed
+     - hold 0.530 rising, 0.432 falling
    * - camera hold
      - fast
-     - 0.945
-     - hold 0.418 rising, 0.295 falling
+     - not listed
+     - hold 0.362 rising, 0.257 falling
    * - height, before the edge
      - slow
-     - 0.216
-     - 4.997 valid before
+     - 0.184
+     - 4.973 valid before
    * - height, before the edge
      - typical
-     - 0.213
-     - 4.786 valid before
+     - 0.188
+     - 4.767 valid before
    * - height, before the edge
      - fast
-     - 0.228
-     - 4.697 valid before
+     - 0.207
+     - 4.680 valid before
    * - height, after the edge
      - slow
-     - 0.260
-     - 4.609 valid after
+     - 0.247
+     - 4.607 valid after
    * - height, after the edge
      - typical
-     - 0.423
-     - 4.548 valid after
+     - 0.419
+     - 4.551 valid after
    * - height, after the edge
      - fast
-     - 0.564
-     - 4.593 valid after
+     - 0.568
+     - 4.601 valid after
 
 The camera model figures are the setup and hold that a reader's input must meet at
 the cam_data pins against cam_clk. In capture mode the height window's slack after
-the edge is 0.224 ns at slow (r14), and the smallest at any pin is the 0.213 ns before
-the edge in func at the typical corner.
+the edge is 0.210 ns at slow (r19), and the smallest at any pin is the 0.184 ns before
+the edge in func at the slow corner.
 
 Each timing model is written by OpenROAD's ``write_timing_model`` from the corner's
 SPEF and func.sdc with propagated clocks. We write one corner per session, because
@@ -313,9 +319,8 @@ gates, and each SRAM clock pin leads its capture registers by design (0.56 to
 skew we give the all-sink spread, the latest minus the earliest arrival over every
 clocked sink of the domain (registers, the controllers' own registers, lockup
 latches, spare flops and SRAM clock pins). It is reported and not bounded. The
-figures come from make clock-tree on the release 2.1 layout (r14), in ns. Capture is
-within 0.002 ns of func, except the cam_clk skew, which is smaller in capture
-(0.133 ns at slow):
+figures come from make clock-tree on the release 2.1.1 layout (r19), in ns. Capture
+is within 0.002 ns of func:
 
 .. list-table::
    :header-rows: 1
@@ -327,27 +332,29 @@ within 0.002 ns of func, except the cam_clk skew, which is smaller in capture
      - all-sink spread
    * - cam_clk, func
      - slow / typical / fast
-     - 2.393 / 1.518 / 1.020
-     - 0.174 / 0.099 / 0.080
-     - 1.957 / 1.241 / 0.842
+     - 2.198 / 1.397 / 0.940
+     - 0.153 / 0.102 / 0.077
+     - 1.761 / 1.119 / 0.762
    * - core_clk, func
      - slow / typical / fast
-     - 3.022 / 1.921 / 1.280
-     - 0.441 / 0.284 / 0.186
-     - 2.123 / 1.354 / 0.909
+     - 3.110 / 1.974 / 1.335
+     - 0.458 / 0.299 / 0.221
+     - 2.187 / 1.391 / 0.952
    * - scan_clk, shift
      - slow / typical / fast
-     - 3.427 / 2.172 / 1.448
-     - 0.442 / 0.284 / 0.186
-     - 0.781 / 0.498 / 0.335
+     - 3.370 / 2.135 / 1.442
+     - 0.458 / 0.299 / 0.221
+     - 0.859 / 0.538 / 0.375
 
-The all-sink spread in func starts at the controllers' own registers (0.90 ns on
-core_clk at the slow corner). Behind the controller, core_clk spreads over 0.78 ns,
-which the SRAM clock pins set. The 53 spare flops are sinks of the core_clk tree in
-func and capture and of the scan_clk tree in shift. Each SRAM's input hold slack
-(at least 0.07 ns over all corners), the hold slack of SRAM 3's bit-mask pins (at
-least 0.095 ns) and its read slack (at least 1.9 ns at slow) are listed beside its
-lead in the clock-tree report.
+The all-sink spread in func starts at the controllers' own registers (0.92 ns on
+core_clk at the slow corner). Behind the controller, core_clk spreads over 0.86 ns,
+which the SRAM clock pins set. The clock pins of lane 1's SRAMs 1 and 3 sit behind a
+buffer of the slew step and lead their capture registers by 0.42 ns at slow, the
+other SRAMs' by 0.54 to 0.58 ns. The 53 spare flops are sinks of the core_clk tree
+in func and capture and of the scan_clk tree in shift. Each SRAM's input hold slack
+(at least 0.045 ns over all corners), the hold slack of SRAM 3's bit-mask pins (at
+least 0.045 ns) and its read slack (at least 1.85 ns at slow) are listed beside its
+lead in the clock-tree report (r19).
 
 Motion controller
 -----------------
@@ -457,7 +464,9 @@ group of equal registers, not always the same one. The chain list therefore belo
 to one netlist. Release 2.0's chains had the lengths of 1.0's, but 3,864 of their
 3,960 positions held another register than in 1.0. Release 2.1 has 514 registers
 fewer, so its chains are shorter (3,447 positions), and patterns for earlier
-releases fail at the first unload. The chain list ``mezdra_scan_chains.txt`` is handed off with
+releases fail at the first unload. Release 2.1.1 was placed again with its pads
+moved, and its chains hold other registers at most positions than 2.1's, so 2.1's
+patterns fail on it too. The chain list ``mezdra_scan_chains.txt`` is handed off with
 ``mezdra.v``, and patterns must be generated from that pair. The pin map, the tester
 protocol below and the timing sets are unchanged.
 
@@ -469,28 +478,28 @@ protocol below and the timing sets are unchanged.
      - registers
    * - 0
      - cam_clk
-     - 439 (r14)
+     - 439 (r19)
    * - 1
      - core_clk
-     - 430 (r14)
+     - 430 (r19)
    * - 2
      - core_clk
-     - 430 (r14)
+     - 430 (r19)
    * - 3
      - core_clk
-     - 430 (r14)
+     - 431 (r19)
    * - 4
      - core_clk
-     - 430 (r14)
+     - 429 (r19)
    * - 5
      - core_clk
-     - 429 (r14)
+     - 429 (r19)
    * - 6
      - core_clk
-     - 429 (r14)
+     - 429 (r19)
    * - 7
      - core_clk
-     - 429 (r14)
+     - 429 (r19)
 
 The chain order follows these rules:
 
@@ -534,7 +543,8 @@ pulse. In the camera controller the synchronizer and both pulses take at most fi
 cam_clk periods (two for the synchronizer, one for its phase and two pulses), which
 fits the 160 ns capture window.
 
-The clock-controller simulation passed on the RTL and on the final netlist (r14).
+The clock-controller simulation passed on the RTL and on the final netlist (r14, and
+on the 2.1.1 netlist in r19). The figures below are r14's.
 Its runs with scan_clk held high from power-up, with the controllers started at all
 ones and at random, passed too; the r03 netlist, which had an OR in place of the
 AND-OR, failed them. The shortest time from the scan_en fall at the pin to the first
@@ -548,7 +558,7 @@ two hgt_clk edges per capture and none in shift.
 
 The scan flush shifted a marker and a random sequence into all eight chains at once
 through the handed-off netlist and chain list, and every scan_out returned them after
-exactly the number of flip-flops in its chain (r14). Its failing run takes one flop out of chain 3 of the
+exactly the number of flip-flops in its chain (r19). Its failing run takes one flop out of chain 3 of the
 chain list, and chain 3 alone then fails. The flush uses flop and latch models with
 0.1 ns of output delay, because with zero delay the lockup latch and the falling
 registers behind it differ by delta cycles only.
@@ -627,19 +637,19 @@ or more after it.
      - source
    * - scan throughput
      - 2 pixels per core cycle
-     - 2.0 (r14)
+     - 2.0 (r19)
      - bench run workload
    * - readout throughput
      - 1 height per core cycle
-     - 1.0 (r14)
+     - 1.0 (r19)
      - bench run workload
    * - latency, last camera word to first height
      - 38 core cycles
-     - 30 at most, 29 in every run but fifo_rate (r14)
+     - 30 at most, 29 in every run but fifo_rate (r19)
      - every bench run
    * - readout length
      - 2,048 consecutive core cycles
-     - met (r14)
+     - met (r19)
      - every bench run
 
 The camera must keep these rules for the counts to hold:
@@ -656,11 +666,11 @@ reset.
 Known limits and open items
 ---------------------------
 
-* The height window has 0.213 ns of margin before the edge and 0.224 ns after it at
-  the pins, with the full duty range of core_clk (r14). A board whose core_clk
+* The height window has 0.184 ns of margin before the edge and 0.210 ns after it at
+  the pins, with the full duty range of core_clk (r19). A board whose core_clk
   oscillator cannot hold 48 to 52% has little margin left.
-* The worst hold on the chip is 0.071 ns at fast, on a scan path into the control
-  unit, and the smallest SRAM input hold slack is 0.07 ns at fast (r14).
+* The worst hold on the chip is 0.044 ns at fast in shift, from a FIFO pointer into
+  its synchronizer, and the smallest SRAM input hold slack is 0.045 ns at fast (r19).
 * The SRAM power depends on the access pattern. Sign-off's 37.5 mW for the SRAMs
   weights each of the macro's conditional entries by its pins' duties; counted by
   access with the kit's energies the workload's SRAM accesses take 48.9 mW (r14,

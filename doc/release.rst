@@ -1,6 +1,133 @@
 Mezdra-WLI releases
 ===================
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 is release 2.1 with its layout corrected where the kit's rules were
+broken outside sign-off's view (runs r18 and r19). Every supply pad has a 1 um I/O
+filler on each side that faces another pad, because some of the kit's supply pads
+break its Cnt.b and TV2.b spacing rules where they abut another pad. Every SRAM
+input but the two clock pins, and every gate that an SRAM output drives, has an
+antenna diode beside it, because the flow's antenna check passed SRAM address nets
+whose gates break the ratio limit once a diode or driver counts only from the layer
+that joins it. The RTL, bench, constraints, die and SRAM placement are release
+2.1's, and the pads keep their order and cells. Pads beside a supply pad moved along
+their edge by up to 6 um on the north and west edges, 8 um on the south and 14 um on
+the east (integration notes, Pads). The flow's tap step now also sizes the buffer
+that drives the hgt_clk divider, and the slew step places its buffer at the pins that
+it drives (r19).
+
+The layout comes from the working build of commit 783f127, with the views rebuilt
+and committed and the documents edited. Sign-off gave SIGNOFF PASS with 30 checks
+and wrote the record in runs/signoff.csv (run r19), but one own step fails, so the
+release is not signed off. No clean checkout of this tree has rebuilt the layout
+yet.
+
+Sign-off
+~~~~~~~~
+
+::
+
+  PASS  slack        51 of 51 items passed, 181 s
+  PASS  drc          3 of 3 items passed, 1367 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF PASS mezdra: 30 passed; not applicable: frozen, levels, faults, record
+  own steps: release-sums, occ, xcheck, scan-flush, clock-tree, sram-access,
+             tm2-spacing, outline, pad-drc pass; antenna-gds FAIL
+
+The own steps are release 2.1's nine and two more. ``make pad-drc`` runs the kit's
+main and maximal decks on the ring's cells where they abut and passed with no
+marker at any of the 220 shared edges. ``make antenna-gds`` runs a strict copy of the
+kit's antenna deck on the filled GDS. It finds one net over the limit, the address
+net into A_ADDR[0] of lane 1's SRAM 0 at 230.5 on Metal2 (release 2.1: five nets at
+223.5 to 255.5), so ``make signoff`` ends with 10 of 11 own steps passed and
+signoff/pending lists the miss.
+
+The kit's extra DRC rules were not run on the 2.1.1 GDS; the full-die run takes about
+four hours (r16). ``make pad-drc`` runs the maximal deck, which holds them, on the pad
+ring.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 2.1.1 (r19)
+   * - scan and readout throughput
+     - 2 pixels and 1 height per core cycle
+     - 2.0 and 1.0
+   * - latency
+     - 38 core cycles
+     - 29 in the workload run, 30 at most
+   * - setup and hold in func, shift and capture
+     - slow with OCV, hold also at fast
+     - worst setup 0.184 ns (height window, slow), worst hold 0.044 ns (fast, shift)
+   * - camera window
+     - 1.5 to 5.5 ns after each edge
+     - met at every corner with 45 to 55% cam_clk duty; setup 2.22 ns, hold 0.433 ns at slow
+   * - height window
+     - stable 3.5 ns around each hgt_clk edge, 8 pF
+     - 0.184 ns before the edge (slow, func), 0.210 ns after it (slow, capture)
+   * - insertion and skew per domain and mode
+     - 3.5 ns and 0.6 ns
+     - core_clk 3.11 / 0.46, cam_clk 2.20 / 0.15, scan_clk in shift 3.37 / 0.46 ns (slow)
+   * - clock pin slew
+     - 150 ps at typical
+     - 97 ps
+   * - static IR drop
+     - 3% per rail
+     - 0.22% on VDD, 0.13% on VSS
+   * - outline
+     - aspect 1.5 at 52% utilization
+     - 2404 x 3606 um (1.500, 8.669 mm2), 52.10%
+   * - power on the workload
+     - at most 83.8 mW (release 2.1's goal)
+     - 67.2 mW, SRAMs 37.5 mW
+   * - kit rules where pads abut
+     - no marker
+     - none at 220 shared edges (release 2.1: 82 Cnt.b markers at two)
+   * - antenna ratio, SRAMs' own wiring and gates included
+     - at most 200
+     - 230.5 on one net (release 2.1: five nets, up to 255.5)
+
+Views
+~~~~~
+
+The small views in views/ and the pad list in doc/pads.rst were rebuilt from this
+layout; the LEF's pins moved with their pads. The sums of the GDS, netlist, chain
+list and SPEF of r19 are in doc/sums/release_2_1_1.csv, which the release-sums step
+of ``make signoff`` reads for the netlist and the chain list.
+
+.. csv-table::
+   :file: sums/release_2_1_1.csv
+   :header-rows: 1
+
+Open items
+~~~~~~~~~~
+
+signoff/pending lists the one own step that fails. These stand:
+
+* Antennas. One net still breaks the kit's ratio in the GDS: the address net into
+  A_ADDR[0] of lane 1's SRAM 0 reaches 230.5 on Metal2 against 200 (release 2.1:
+  five nets, 223.5 to 255.5). It runs 176 um on Metal2 from its driver to the pin,
+  and the strict deck counts its diode, 19 um from the pin, only from a higher
+  layer. signoff/pending lists it under antenna-gds, so ``make signoff`` ends with
+  one own step failed.
+* Not rebuilt from a clean checkout. The layout of r19 comes from a working build
+  whose flow files equal commit 783f127; no clean checkout of this tree has rebuilt
+  and signed it off yet, and the kit's extra DRC rules were not run on its GDS.
+* Mutants. The default draw leaves two survivors: the CORDIC's decision at N = 0,
+  whose case the testbench notes argue by reasoning, and a frame-0 bit of Mf that
+  is never read before a write that sets it. Draws with seeds 2 to 5 leave 17 more
+  that change no output in any use that the interface note allows, and seed 4
+  catches 25 of 30, one short of its bar. The four among them that change only a
+  clock or SRAM enable fail make sram-access. tb/README.rst lists each with its
+  seed, proof verdict and reason.
+
 Release 2.1
 -----------
 
@@ -179,9 +306,8 @@ The small views are committed in views/ and the pad list is doc/pads.rst, both
 rebuilt from this layout. The LEF and the pad list give the new die. The mode SDCs
 are those of 2.0. The GDS, netlist, chain list and SPEF are build products in
 build/views, and their SHA-256 sums from r14 are kept in doc/sums/release_2_1.csv,
-which the release-sums step of ``make signoff`` reads for the netlist and the chain
-list. The GDS and the SPEF files carry their time of writing, so a rebuild gives
-other sums for them.
+which the release-sums step of ``make signoff`` read at commit dc0fee7. The GDS and
+the SPEF files carry their time of writing, so a rebuild gives other sums for them.
 
 .. csv-table::
    :file: sums/release_2_1.csv

@@ -188,3 +188,23 @@ figures are marked as such. Area is the placed standard-cell area.
      - 0
      - 0.40
      - r17_stage_inputs.rst
+   * - r18
+     - bc504cd
+     - the release 2.1 GDS rebuilt from a clean folder; the kit's decks where pad cells abut and a strict antenna deck, both failing on it (82 Cnt.b markers at two IOVDD pad edges, 5 SRAM address nets at 223.5 to 255.5)
+     - not run (same layout as r14)
+     - not run
+     - not run
+     - not run
+     - pad drc 82 markers, antenna 10 gates over 200
+     - 0.40
+     - r18_pad_and_antenna_checks.rst
+   * - r19
+     - 783f127
+     - release 2.1.1: fillers beside every supply pad, diodes at the SRAM pins, the tap step sizing the divider buffer, the slew step's buffer at the pins; full sign-off with the record written, 10 of 11 own steps
+     - 0.184 (sign-off, height window at slow)
+     - 0
+     - 0.044 (sign-off, fast, shift)
+     - 0
+     - 0
+     - 0.41
+     - r19_release_2_1_1_layout.rst

@@ -1,5 +1,5 @@
 r18: kit rules that sign-off does not see, on the release 2.1 GDS
-================================================================
+=================================================================
 
 The release 2.1 layout passed sign-off (r14, r17), but two kinds of fault in its
 GDS lie where sign-off does not look. Sign-off reads no marker inside a pad cell,

@@ -44,6 +44,9 @@ def main():
     parser.add_argument("--top", default="mezdra")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    # The deck opens relative paths from the layout's folder
+    args.gds = os.path.abspath(args.gds)
+    args.out = os.path.abspath(args.out)
 
     kit = os.environ.get("PDK_ROOT")
     if not kit:
