@@ -170,8 +170,8 @@ paths.
 buffer change. Both steps stopped for the expected reason: the tap step with the
 hgt_clk pad swapped to the 4 mA cell ("no choice of masters brings the window within
 0.05 ns, best setup 1.673 hold -3.234"), the slew step with a leaf stretched beyond
-repair. CI (``.ci/run``) passed 6 of 6 on a clean clone of 98f5652 with an empty
-HOME in 378 s.
+repair. CI (``.ci/run``) passed 6 of 6 on clean clones with an empty HOME, of
+98f5652 in 378 s and of ba0e846 in 396 s.
 
 Not run: a clean-checkout rebuild of this layout, and the kit's extra rules on its
 GDS (about four hours, r16).
