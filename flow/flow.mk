@@ -44,6 +44,7 @@ CTS_INPUTS = $(call flow_files,clock_tree.tcl clock_wires.tcl post_cts.tcl clock
 ROUTE_INPUTS = $(call flow_files,pre_global_route.tcl global_route.tcl post_route.tcl block_diodes.tcl $(STAGE_REPORT))
 TAP_INPUTS = $(call flow_files,height_tap.sh height_tap.tcl height_tap_apply.tcl $(ECO_ROUTE))
 SLEW_INPUTS = $(call flow_files,clock_slew.sh clock_slew.tcl block_diodes.tcl $(ECO_ROUTE))
+JOIN_INPUTS = $(addprefix $(FLOW_SOURCE)/,diode_join.py diode_join_drc.tcl)
 FINAL_INPUTS = $(call flow_files,$(STAGE_REPORT) $(CLOCK_REPORT))
 
 $(FLOW_STAMPS)/synth.hash: FORCE
@@ -84,6 +85,11 @@ $(FLOW_STAMPS)/tap.hash: FORCE
 $(FLOW_STAMPS)/slew.hash: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(SLEW_INPUTS) | sed 's| .*/| |' >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/join.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(JOIN_INPUTS) | sed 's| .*/| |' >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/final.hash: FORCE
@@ -129,6 +135,7 @@ GRT_LINES = ^(Worst slack|tns|Design area|Block diodes)|GRT-0(096|101|103|115)|[
 ROUTE_LINES = DRT-0199|[Vv]iolations|[Aa]ntenna|ANT-|Elapsed|^Block diodes
 TAP_LINES = ^tap|[Vv]iolations|ANT-
 SLEW_LINES = ^clock slew|[Vv]iolations|ANT-|^Block diodes
+JOIN_LINES = ^Diode join
 FINAL_LINES = ^(clock|sram|height|Worst slack|tns|Design area|Block diodes)|PSM-00(40|69)
 key_lines = grep -hE '$(2)' $(addprefix $(FLOW_WORK)/logs/ihp-sg13g2/mezdra/base/,$(1)) \
   >$(FLOW_WORK)/mezdra_$(3).txt
@@ -168,10 +175,27 @@ $(FLOW_STAMPS)/tap.done: $(FLOW_STAMPS)/tap.hash $(FLOW_STAMPS)/route.done
 
 $(FLOW_STAMPS)/slew.done: $(FLOW_STAMPS)/slew.hash $(FLOW_STAMPS)/tap.done
 	$(FLOW_SOURCE)/clock_slew.sh $(abspath $(FLOW_RESULTS)) $(ORFS)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_slew.odb
 	$(call key_lines,5_5_slew_*.log,$(SLEW_LINES),slew)
 	touch $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/slew.done
+# Gates whose Metal2 island no diffusion joins, over the margin of the ratio
+# limit, get a diode joined under that island (diode_join.py), starting from
+# the slew step's database each time; the router's check then runs around
+# each new cell.
+JOIN_ENV = JOIN_ODB=$(abspath $(FLOW_RESULTS))/5_2_slew.odb \
+  JOIN_OUTPUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb \
+  JOIN_REPORT=$(abspath $(FLOW_WORK))/reports/ihp-sg13g2/mezdra/base/5_6_join.txt \
+  JOIN_BOXES=$(abspath $(FLOW_RESULTS))/5_6_join_boxes.txt
+$(FLOW_STAMPS)/join.done: $(FLOW_STAMPS)/join.hash $(FLOW_STAMPS)/slew.done
+	@test -f $(FLOW_RESULTS)/5_2_slew.odb || { echo "flow: the slew step's database is missing" >&2; exit 1; }
+	mkdir -p $(FLOW_WORK)/reports/ihp-sg13g2/mezdra/base
+	$(JOIN_ENV) $(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/diode_join.py RUN_LOG_NAME_STEM=5_6_join
+	$(JOIN_ENV) $(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/diode_join_drc.tcl RUN_LOG_NAME_STEM=5_6_join_drc
+	$(call key_lines,5_6_join.log 5_6_join_drc.log,$(JOIN_LINES),join)
+	touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/join.done
 	$(ORFS) clean_finish
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
@@ -181,7 +205,7 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/slew.done
 	$(call key_lines,6_report.log final_report.log 6_final_clock_slow.log 6_final_clock_fast.log,$(FINAL_LINES),final)
 	touch $@
 
-.PHONY: synth floorplan place place-report cts grt route tap slew final flow-clean FORCE
+.PHONY: synth floorplan place place-report cts grt route tap slew join final flow-clean FORCE
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
@@ -191,6 +215,7 @@ grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
 tap: $(FLOW_STAMPS)/tap.done
 slew: $(FLOW_STAMPS)/slew.done
+join: $(FLOW_STAMPS)/join.done
 final: $(FLOW_STAMPS)/final.done
 
 flow-clean:

@@ -53,7 +53,7 @@ signoff_run mezdra "$flow" "$cores"
 
 step signoff signoff_result mezdra
 # The handed-off netlist and chain list must be those that the release lists.
-step release-sums scripts/release_sums.sh "${RELEASE_SUMS:-doc/sums/release_2_1_1.csv}" \
+step release-sums scripts/release_sums.sh "${RELEASE_SUMS:-doc/sums/release_2_1_2.csv}" \
     mezdra.v="$results/6_final.v" mezdra_scan_chains.txt=build/views/mezdra_scan_chains.txt
 step occ make --no-print-directory occ FLOW_WORK="$flow" OCC_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
 step xcheck make --no-print-directory xcheck FLOW_WORK="$flow" XCHECK_NETLIST="$results/6_final.v" TESTS_OUT=build/tests/mezdra
