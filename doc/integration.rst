@@ -9,25 +9,32 @@ every pixel in eight on-chip SRAMs, and after the last frame of a scan sends one
 registers are defined in the interface note (Mezdra-WLI interface), and everything
 behind them in the plan (Mezdra-WLI plan).
 
-Measured figures carry the run that produced them. Figures marked (r19) come from
-run r19, the sign-off of the release 2.1.1 layout (die 2404 x 3606 um), and the model
+Measured figures carry the run that produced them. Figures marked (r20) come from
+run r20, the sign-off of the release 2.1.2 layout (die 2404 x 3606 um), and the model
 figures from ``make views`` on the same layout. Figures of older runs are marked with
 theirs where the layout does not change them.
 
 Deliverables
 ------------
 
-This repository builds release 2.1.1. It is release 2.1 with a 1 um I/O filler on
-each side of every supply pad that faces another pad, and an antenna diode beside
-every SRAM input but the clocks and beside every gate that an SRAM output drives.
-The function, pins, die and SRAM placement are release 2.1's, and the pads keep their
-order and cells, but pads beside a supply pad moved along their edge by up to 14 um
-(Pads below), so the bond plan must take the new positions. Release 2.1 kept the
-function and pins of release 2.0 and split each pixel's state into a hot and a cold
-SRAM word, so that the workload draws 66.9 mW instead of 104.8 (r14), and its die is
-2,404 x 3,606 um instead of 2,414 x 3,621 um. Release 2.1 is built by commit dc0fee7,
-release 2.0 by commit 1aa3711, and releases 1.0 and 1.1 by commit c965d02. The
-release notes keep their records.
+This repository builds release 2.1.2. Its layout is built by commit 2895205, and a
+clean checkout of that commit signed it off with every project check passed (r20).
+
+Release 2.1.2 is release 2.1 with a 1 um I/O filler on each side of every supply
+pad that faces another pad, an antenna diode beside every SRAM input but the clocks
+and beside every gate that an SRAM output drives, and one more diode, joined on
+Metal2, on each net whose antenna ratio the routed layout took over 80% of the
+limit. The function, pins, die and SRAM placement are release 2.1's, and the pads
+keep their order and cells, but pads beside a supply pad moved along their edge by
+up to 14 um (Pads below), so the bond plan must take the new positions. The netlist,
+chain list, pads and LEF are those of release 2.1.1, whose GDS broke the antenna
+ratio on one SRAM address net. Release 2.1 kept the function and pins of release
+2.0 and split each pixel's state into a hot and a cold SRAM word, so that the
+workload draws 66.9 mW instead of 104.8 (r14), and its die is 2,404 x 3,606 um
+instead of 2,414 x 3,621 um. Release 2.1 is built by commit dc0fee7, release 2.0 by
+commit 1aa3711, and releases 1.0 and 1.1 by commit c965d02. The release notes keep
+their records.
+
 ``make views`` writes every view into build/views. The small views (LEF, Liberty
 models and the three mode SDCs) are also kept in views/, and the pad list in
 doc/pads.rst. Sign-off compares those committed files with a fresh build of the same
@@ -151,7 +158,7 @@ Against release 2.1 every pad keeps its neighbours and its cell, and the fillers
 move pads along their edge by up to 6 um on the north and west edges, 8 um on the
 south edge and 14 um on the east edge. doc/pads.rst gives every position. Every core supply pad feeds the same
 TopMetal1/TopMetal2 ring, so the east side of the core is fed through the ring, and
-the static drop stayed at 0.22% with one core pair on that edge (r19).
+the static drop stayed at 0.22% with one core pair on that edge (r20).
 
 Supplies and power
 ------------------
@@ -186,10 +193,10 @@ The kit has a fast view of the SRAM at -55 C only, so the fast timing model uses
      - value
    * - static IR drop per rail
      - 3%
-     - 0.22% on VDD (2.66 mV), 0.13% on VSS (r19)
+     - 0.22% on VDD (2.66 mV), 0.13% on VSS (r20)
    * - power on the workload
      -
-     - 67.2 mW at the typical corner, of which 37.5 mW in the SRAMs (r19); release 2.1
+     - 67.2 mW at the typical corner, of which 37.5 mW in the SRAMs (r20); release 2.1
        drew 66.9 mW (r14) and release 2.0 104.8 mW
 
 Power is given for the bench's workload case, which receives two pixels per core
@@ -210,7 +217,7 @@ Camera words are at the pins 1.5 to 5.5 ns after every cam_clk edge and are capt
 on the following edge, 10 ns later. The capture registers sit right behind their
 pads, so the pad-to-register path tracks the camera clock tree. Sign-off met the
 camera window at every corner, with the camera registers' clocks within 0.119 ns of
-the mean at slow (r19). cam_clk may have 45 to 55% duty, which sign-off adds to the
+the mean at slow (r20). cam_clk may have 45 to 55% duty, which sign-off adds to the
 half-cycle paths.
 
 Every height bit is stable at the pins from 3.5 ns before to 3.5 ns after each
@@ -219,11 +226,11 @@ rising edges, and the data change once per core cycle, so 1.5 ns of budget is le
 on each side. The hgt_clk divider is tapped after the output registers, because
 the pad's falling edge lags its rising edge, and the tap is set on the routed layout
 until both sides of the window are within 0.05 ns of each other. The offset was
-+0.178 ns at slow in func (r19). core_clk may have 48 to 52% duty, which moves every hgt_clk edge by up to
++0.178 ns at slow in func (r20). core_clk may have 48 to 52% duty, which moves every hgt_clk edge by up to
 0.2 ns against the data, and sign-off adds it to both sides of the window.
 
 The table gives sign-off's worst slack at the pins in func mode, with both duty
-extremes included (r19), beside the models' figures. For camera hold at the
+extremes included (r20), beside the models' figures. For camera hold at the
 typical and fast corners sign-off's reports list no camera path, whose slack is
 then above the paths they list, and the table gives none. The models keep only the latest
 clock-to-output of each arc and leave out derates, uncertainty and the duty range, so
@@ -235,8 +242,8 @@ against the 3.5 ns that the interface asks for.
 
    * - window
      - corner
-     - sign-off slack (ns, r19)
-     - model (ns, r19)
+     - sign-off slack (ns, r20)
+     - model (ns, r20)
    * - camera setup
      - slow
      - 2.22
@@ -263,15 +270,15 @@ against the 3.5 ns that the interface asks for.
      - hold 0.362 rising, 0.257 falling
    * - height, before the edge
      - slow
-     - 0.184
-     - 4.973 valid before
+     - 0.183
+     - 4.972 valid before
    * - height, before the edge
      - typical
      - 0.188
-     - 4.767 valid before
+     - 4.766 valid before
    * - height, before the edge
      - fast
-     - 0.207
+     - 0.206
      - 4.680 valid before
    * - height, after the edge
      - slow
@@ -288,7 +295,7 @@ against the 3.5 ns that the interface asks for.
 
 The camera model figures are the setup and hold that a reader's input must meet at
 the cam_data pins against cam_clk. In capture mode the height window's slack after
-the edge is 0.210 ns at slow (r19), and the smallest at any pin is the 0.184 ns before
+the edge is 0.210 ns at slow (r20), and the smallest at any pin is the 0.183 ns before
 the edge in func at the slow corner.
 
 Each timing model is written by OpenROAD's ``write_timing_model`` from the corner's
@@ -319,7 +326,7 @@ gates, and each SRAM clock pin leads its capture registers by design (0.56 to
 skew we give the all-sink spread, the latest minus the earliest arrival over every
 clocked sink of the domain (registers, the controllers' own registers, lockup
 latches, spare flops and SRAM clock pins). It is reported and not bounded. The
-figures come from make clock-tree on the release 2.1.1 layout (r19), in ns. Capture
+figures come from make clock-tree on the release 2.1.2 layout (r20), in ns. Capture
 is within 0.002 ns of func:
 
 .. list-table::
@@ -354,7 +361,7 @@ other SRAMs' by 0.54 to 0.58 ns. The 53 spare flops are sinks of the core_clk tr
 in func and capture and of the scan_clk tree in shift. Each SRAM's input hold slack
 (at least 0.045 ns over all corners), the hold slack of SRAM 3's bit-mask pins (at
 least 0.045 ns) and its read slack (at least 1.85 ns at slow) are listed beside its
-lead in the clock-tree report (r19).
+lead in the clock-tree report (r20).
 
 Motion controller
 -----------------
@@ -466,7 +473,7 @@ to one netlist. Release 2.0's chains had the lengths of 1.0's, but 3,864 of thei
 fewer, so its chains are shorter (3,447 positions), and patterns for earlier
 releases fail at the first unload. Release 2.1.1 was placed again with its pads
 moved, and its chains hold other registers at most positions than 2.1's, so 2.1's
-patterns fail on it too. The chain list ``mezdra_scan_chains.txt`` is handed off with
+patterns fail on it too. Release 2.1.2 keeps 2.1.1's netlist and chain list. The chain list ``mezdra_scan_chains.txt`` is handed off with
 ``mezdra.v``, and patterns must be generated from that pair. The pin map, the tester
 protocol below and the timing sets are unchanged.
 
@@ -478,28 +485,28 @@ protocol below and the timing sets are unchanged.
      - registers
    * - 0
      - cam_clk
-     - 439 (r19)
+     - 439 (r20)
    * - 1
      - core_clk
-     - 430 (r19)
+     - 430 (r20)
    * - 2
      - core_clk
-     - 430 (r19)
+     - 430 (r20)
    * - 3
      - core_clk
-     - 431 (r19)
+     - 431 (r20)
    * - 4
      - core_clk
-     - 429 (r19)
+     - 429 (r20)
    * - 5
      - core_clk
-     - 429 (r19)
+     - 429 (r20)
    * - 6
      - core_clk
-     - 429 (r19)
+     - 429 (r20)
    * - 7
      - core_clk
-     - 429 (r19)
+     - 429 (r20)
 
 The chain order follows these rules:
 
@@ -544,7 +551,7 @@ cam_clk periods (two for the synchronizer, one for its phase and two pulses), wh
 fits the 160 ns capture window.
 
 The clock-controller simulation passed on the RTL and on the final netlist (r14, and
-on the 2.1.1 netlist in r19). The figures below are r14's.
+on the 2.1.2 netlist in r20). The figures below are r14's.
 Its runs with scan_clk held high from power-up, with the controllers started at all
 ones and at random, passed too; the r03 netlist, which had an OR in place of the
 AND-OR, failed them. The shortest time from the scan_en fall at the pin to the first
@@ -558,7 +565,7 @@ two hgt_clk edges per capture and none in shift.
 
 The scan flush shifted a marker and a random sequence into all eight chains at once
 through the handed-off netlist and chain list, and every scan_out returned them after
-exactly the number of flip-flops in its chain (r19). Its failing run takes one flop out of chain 3 of the
+exactly the number of flip-flops in its chain (r20). Its failing run takes one flop out of chain 3 of the
 chain list, and chain 3 alone then fails. The flush uses flop and latch models with
 0.1 ns of output delay, because with zero delay the lockup latch and the falling
 registers behind it differ by delta cycles only.
@@ -637,19 +644,19 @@ or more after it.
      - source
    * - scan throughput
      - 2 pixels per core cycle
-     - 2.0 (r19)
+     - 2.0 (r20)
      - bench run workload
    * - readout throughput
      - 1 height per core cycle
-     - 1.0 (r19)
+     - 1.0 (r20)
      - bench run workload
    * - latency, last camera word to first height
      - 38 core cycles
-     - 30 at most, 29 in every run but fifo_rate (r19)
+     - 30 at most, 29 in every run but fifo_rate (r20)
      - every bench run
    * - readout length
      - 2,048 consecutive core cycles
-     - met (r19)
+     - met (r20)
      - every bench run
 
 The camera must keep these rules for the counts to hold:
@@ -666,11 +673,11 @@ reset.
 Known limits and open items
 ---------------------------
 
-* The height window has 0.184 ns of margin before the edge and 0.210 ns after it at
-  the pins, with the full duty range of core_clk (r19). A board whose core_clk
+* The height window has 0.183 ns of margin before the edge and 0.210 ns after it at
+  the pins, with the full duty range of core_clk (r20). A board whose core_clk
   oscillator cannot hold 48 to 52% has little margin left.
 * The worst hold on the chip is 0.044 ns at fast in shift, from a FIFO pointer into
-  its synchronizer, and the smallest SRAM input hold slack is 0.045 ns at fast (r19).
+  its synchronizer, and the smallest SRAM input hold slack is 0.045 ns at fast (r20).
 * The SRAM power depends on the access pattern. Sign-off's 37.5 mW for the SRAMs
   weights each of the macro's conditional entries by its pins' duties; counted by
   access with the kit's energies the workload's SRAM accesses take 48.9 mW (r14,
@@ -681,10 +688,10 @@ Known limits and open items
   sign-off alone.
 * The parasitics come from the flow's nominal rules, scaled by 1.12 and 0.88 for the
   corners.
-* The kit's extra DRC rules, which sign-off leaves out at this size, run in a
-  sign-off configuration of their own on the release GDS (release notes). Sign-off
-  takes the kit's SRAM, pads and bond pads as black boxes, for these rules as for the
-  main ones.
+* Three gates stand at 189.9, 188.1 and 182.0 against the antenna ratio limit of 200
+  in the kit's deck, where the flow found no free place for another diode (r20).
+* The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, have no
+  verdict on the release 2.1.2 GDS yet.
 * Two mutants of sign-off's default draw survive. A CORDIC decision at N = 0 can only
   affect pixels that are sent as invalid, which is argued and not proven, and a
   frame-0 bit of Mf is never read before a write that sets it. Draws with other seeds

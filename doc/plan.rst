@@ -833,9 +833,22 @@ lane's SRAM clock net onto other layers and its pins' slew rose from 0.10-0.12 t
 0.14-0.17 ns at the typical corner, over the slew step's limit (r19). The diodes go in
 after the tree is built, and the repairs at global routing and after detailed
 routing add one wherever a new buffer leaves an SRAM pin without a diode on its net
-within 40 um. ``make antenna-gds`` judges the filled GDS with a copy of the kit's
-antenna deck that counts a diode only from the layer that joins it, with the wiring
-and gates inside the SRAMs and pads.
+within 40 um.
+
+A diode beside a pin protects it only if the router joins them on Metal2 or below:
+one that the router reaches over Metal3 leaves the pin's Metal2 run unprotected. The
+diode join stage, after the slew step, therefore measures every gate on the routed
+database as the kit's deck does: for each layer, the metal of the island that joins
+the gate up to that layer, over the gate area of that island, summed over the layers,
+and nothing for an island that a diffusion of more than 0.16 um2 joins. An SRAM pin
+adds its own wire, from the macro's maximum cumulative ratio. Every gate over 80% of
+the limit gets one more diode, placed free of other cells under a vertical Metal2
+wire of the gate's own Metal2 island and joined by a Via1 on that wire, so that no
+other wire moves. The stage fails when a gate stays over the limit, and the router's
+own check runs around each new cell. Its measure read up to 2% below the kit's deck
+on the release 2.1.2 layout (r20), which the 80% threshold covers. ``make antenna-gds`` judges the filled GDS with
+a copy of the kit's antenna deck that counts a diode only from the layer that joins
+it, with the wiring and gates inside the SRAMs and pads.
 
 Fill
 ----

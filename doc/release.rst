@@ -1,6 +1,116 @@
 Mezdra-WLI releases
 ===================
 
+Release 2.1.2
+-------------
+
+Release 2.1.2 is release 2.1.1 with the last antenna fault of its GDS removed. The
+address net into A_ADDR[1] of lane 1's SRAM 0 measured 230.5 against 200 in the
+kit's deck, because its diode joined it only through Metal3 (r19, r20).
+
+A new flow stage, the diode join (flow/diode_join.py), runs on the routed database
+after the slew step. It measures every gate as the kit's deck does, layer by layer,
+and gives every gate over 80% of the limit one more sg13g2_antennanp under a vertical
+Metal2 wire of the gate's own Metal2 island, joined by a Via1 on that wire, so that
+no other wire moves. The router's own check then runs around each new cell. On this
+layout it added 11 diodes, one of them for the SRAM pin. Three gates found no free
+place and stay under the limit, at 189.9, 188.1 and 182.0 in the kit's deck. The
+netlist, chain list, pads, LEF and SRAM placement are release 2.1.1's. The GDS, SPEF
+and Liberty models are new, and the models move by at most 2 ps.
+
+The layout is built by commit 2895205. A clean checkout of it ran ``make signoff``
+(run r20)::
+
+  PASS  slack        51 of 51 items passed, 137 s
+  PASS  lvs          25 of 25 items passed, 738 s
+  PASS  drc          3 of 3 items passed, 1181 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS mezdra: 31 passed; not applicable: frozen, levels, faults
+  own steps: release-sums, occ, xcheck, scan-flush, clock-tree, sram-access,
+             tm2-spacing, outline, pad-drc, antenna-gds pass
+
+Sign-off compared its figures with the record of r19 and found them within 2%, so
+the record stands. ``make antenna-gds`` finds no gate above 200, and ``make pad-drc``
+no marker at any of the 220 shared pad edges.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 2.1.2 (r20)
+   * - scan and readout throughput
+     - 2 pixels and 1 height per core cycle
+     - 2.0 and 1.0
+   * - latency
+     - 38 core cycles
+     - 29 in the workload run, 30 at most
+   * - setup and hold in func, shift and capture
+     - slow with OCV, hold also at fast
+     - worst setup 0.183 ns (height window, slow), worst hold 0.044 ns (fast, shift)
+   * - camera window
+     - 1.5 to 5.5 ns after each edge
+     - met at every corner with 45 to 55% cam_clk duty; setup 2.22 ns, hold 0.433 ns at slow
+   * - height window
+     - stable 3.5 ns around each hgt_clk edge, 8 pF
+     - 0.183 ns before the edge (slow, func), 0.210 ns after it (slow, capture)
+   * - insertion and skew per domain and mode
+     - 3.5 ns and 0.6 ns
+     - core_clk 3.11 / 0.46, cam_clk 2.20 / 0.15, scan_clk in shift 3.37 / 0.46 ns (slow)
+   * - clock pin slew
+     - 150 ps at typical
+     - 97 ps
+   * - static IR drop
+     - 3% per rail
+     - 0.22% on VDD, 0.13% on VSS
+   * - outline
+     - aspect 1.5 at 52% utilization
+     - 2404 x 3606 um (1.500, 8.669 mm2), 52.10%
+   * - power on the workload
+     - at most 83.8 mW (release 2.1's goal)
+     - 67.2 mW, SRAMs 37.5 mW
+   * - kit rules where pads abut
+     - no marker
+     - none at 220 shared edges
+   * - antenna ratio, SRAMs' own wiring and gates included
+     - at most 200
+     - worst gate 189.9, none over 200 (release 2.1.1: 230.5 on one net)
+
+Views
+~~~~~
+
+The Liberty models in views/ were rebuilt from this layout, and the clean checkout
+of r20 gave them again byte for byte. The LEF, the mode SDCs and doc/pads.rst are
+release 2.1.1's. The sums of the GDS, netlist, chain list and SPEF of r20's clean
+checkout are in doc/sums/release_2_1_2.csv, which the release-sums step of ``make
+signoff`` reads for the netlist and the chain list. The netlist and chain list have
+release 2.1.1's sums.
+
+.. csv-table::
+   :file: sums/release_2_1_2.csv
+   :header-rows: 1
+
+Open items
+~~~~~~~~~~
+
+signoff/pending is empty. These stand:
+
+* Extra rules. The kit's extra DRC rules have no verdict on this GDS yet.
+* Antenna margin. The three gates that found no place for a joined diode stand at
+  189.9, 188.1 and 182.0 against 200 in the kit's deck, and the stage's own measure
+  reads up to 2% below the deck.
+* Mutants. The default draw leaves two survivors: the CORDIC's decision at N = 0,
+  whose case the testbench notes argue by reasoning, and a frame-0 bit of Mf that
+  is never read before a write that sets it. Draws with seeds 2 to 5 leave 17 more
+  that change no output in any use that the interface note allows, and seed 4
+  catches 25 of 30, one short of its bar. The four among them that change only a
+  clock or SRAM enable fail make sram-access. tb/README.rst lists each with its
+  seed, proof verdict and reason.
+
 Release 2.1.1
 -------------
 
@@ -21,8 +131,7 @@ it drives (r19).
 The layout comes from the working build of commit 783f127, with the views rebuilt
 and committed and the documents edited. Sign-off gave SIGNOFF PASS with 30 checks
 and wrote the record in runs/signoff.csv (run r19), but one own step fails, so the
-release is not signed off. No clean checkout of this tree has rebuilt the layout
-yet.
+release is not signed off. No clean checkout rebuilt this layout.
 
 Sign-off
 ~~~~~~~~
@@ -40,7 +149,7 @@ The own steps are release 2.1's nine and two more. ``make pad-drc`` runs the kit
 main and maximal decks on the ring's cells where they abut and passed with no
 marker at any of the 220 shared edges. ``make antenna-gds`` runs a strict copy of the
 kit's antenna deck on the filled GDS. It finds one net over the limit, the address
-net into A_ADDR[0] of lane 1's SRAM 0 at 230.5 on Metal2 (release 2.1: five nets at
+net into A_ADDR[1] of lane 1's SRAM 0 at 230.5 on Metal2 (release 2.1: five nets at
 223.5 to 255.5), so ``make signoff`` ends with 10 of 11 own steps passed and
 signoff/pending lists the miss.
 
@@ -112,14 +221,15 @@ Open items
 signoff/pending lists the one own step that fails. These stand:
 
 * Antennas. One net still breaks the kit's ratio in the GDS: the address net into
-  A_ADDR[0] of lane 1's SRAM 0 reaches 230.5 on Metal2 against 200 (release 2.1:
-  five nets, 223.5 to 255.5). It runs 176 um on Metal2 from its driver to the pin,
-  and the strict deck counts its diode, 19 um from the pin, only from a higher
-  layer. signoff/pending lists it under antenna-gds, so ``make signoff`` ends with
-  one own step failed.
+  A_ADDR[1] of lane 1's SRAM 0 reaches 230.5 on Metal2 against 200 (release 2.1:
+  five nets, 223.5 to 255.5). It runs 174 um on Metal2 from the pin before it rises
+  to Metal3, and the router joined its diode, 7 um beside the pin, over Metal3, so
+  the diode protects the gate only from that layer. signoff/pending lists it under
+  antenna-gds, so ``make signoff`` ends with one own step failed. Release 2.1.2
+  fixes it.
 * Not rebuilt from a clean checkout. The layout of r19 comes from a working build
-  whose flow files equal commit 783f127; no clean checkout of this tree has rebuilt
-  and signed it off yet, and the kit's extra DRC rules were not run on its GDS.
+  whose flow files equal commit 783f127; no clean checkout rebuilt and signed it
+  off, and the kit's extra DRC rules were not run on its GDS.
 * Mutants. The default draw leaves two survivors: the CORDIC's decision at N = 0,
   whose case the testbench notes argue by reasoning, and a frame-0 bit of Mf that
   is never read before a write that sets it. Draws with seeds 2 to 5 leave 17 more

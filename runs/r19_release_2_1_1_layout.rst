@@ -159,7 +159,10 @@ on the same build. All passed but antenna-gds::
   release-sums  pass   (mezdra.v 71b528d8..., the chain list 75a1fc16...)
   occ, xcheck, scan-flush, clock-tree, sram-access, tm2-spacing, outline  pass
   pad-drc       pass   no marker within 5 um of 220 shared edges
-  antenna-gds   FAIL   one net at 230.5 on Metal2, the address net into A_ADDR[0] of lane 1's SRAM 0
+  antenna-gds   FAIL   one net at 230.5 on Metal2, the address net into A_ADDR[1] of lane 1's SRAM 0
+
+This record first named the pin A_ADDR[0], the pin beside it. r20 traced the
+deck's gate to A_ADDR[1] (net8555), whose diode the router joined over Metal3.
 
 The first hand run of antenna-gds stopped without a verdict: the deck opens a
 relative report path from the layout's folder, and the step, given a relative
