@@ -221,6 +221,13 @@ own measure gave them 188.4, 184.4 and 181.0, so it reads up to 2% below the dec
 The stage's threshold of 80% of the limit leaves room for that. The deck's worst
 gate went from 230.5 (r19) to 189.9 against the limit of 200.
 
+CI
+--
+
+``HOME=$(mktemp -d) .ci/run`` on a clean clone of 0fb86b1, the commit that records
+this run, ended with ``ci: 6 passed, 0 failed`` in 4 min 46 s at 8 threads, beside
+the extra-rules run.
+
 Extra rules
 -----------
 
