@@ -18,7 +18,8 @@ Deliverables
 ------------
 
 This repository builds release 2.1.2. Its layout is built by commit 2895205, and a
-clean checkout of that commit signed it off with every project check passed (r20).
+clean checkout of that commit signed it off with every project check passed, and
+the kit's extra DRC rules passed on its GDS (r20).
 
 Release 2.1.2 is release 2.1 with a 1 um I/O filler on each side of every supply
 pad that faces another pad, an antenna diode beside every SRAM input but the clocks
@@ -690,8 +691,6 @@ Known limits and open items
   corners.
 * Three gates stand at 189.9, 188.1 and 182.0 against the antenna ratio limit of 200
   in the kit's deck, where the flow found no free place for another diode (r20).
-* The kit's extra DRC rules, which sign-off leaves out above 10,000 cells, have no
-  verdict on the release 2.1.2 GDS yet.
 * Two mutants of sign-off's default draw survive. A CORDIC decision at N = 0 can only
   affect pixels that are sent as invalid, which is argued and not proven, and a
   frame-0 bit of Mf is never read before a write that sets it. Draws with other seeds

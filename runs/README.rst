@@ -210,7 +210,7 @@ figures are marked as such. Area is the placed standard-cell area.
      - r19_release_2_1_1_layout.rst
    * - r20
      - 2895205
-     - release 2.1.2: the diode join stage (11 diodes) on the r19 layout; full sign-off with the record compared, 11 of 11 own steps; rebuilt from a clean checkout with the same databases, SIGNOFF PASS and 11 of 11 own steps, worst gate in the antenna deck 189.9
+     - release 2.1.2: the diode join stage (11 diodes) on the r19 layout; full sign-off with the record compared, 11 of 11 own steps; rebuilt from a clean checkout with the same databases, SIGNOFF PASS and 11 of 11 own steps, worst gate in the antenna deck 189.9; the kit's extra rules passed on its GDS
      - 0.183 (sign-off, height window at slow)
      - 0
      - 0.044 (sign-off, fast, shift)

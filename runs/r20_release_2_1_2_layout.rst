@@ -231,7 +231,56 @@ the extra-rules run.
 Extra rules
 -----------
 
-The kit's extra-rules configuration (signoff/mezdra_extra_rules.toml, DRC only, 3
-cores) started at 23:26 UTC on copies of the clean checkout's synthesized netlist,
-final database and filled GDS (sha256 735e6665...). It had no verdict when this
-record was written.
+The kit's extra-rules configuration (signoff/mezdra_extra_rules.toml, ``--only drc``,
+3 cores) ran from 23:26 UTC on copies of the clean checkout's synthesized netlist,
+final database and filled GDS (sha256 735e6665...), beside the end of the own steps,
+the deck probe and CI for its first 45 minutes. Each part ran on one core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time (s)
+     - markers
+   * - front
+     - 272
+     - 0
+   * - extra5
+     - 274
+     - 0
+   * - back
+     - 284
+     - 1,430 in the kit's cells
+   * - extra3
+     - 451
+     - 0
+   * - extra2
+     - 459
+     - 0
+   * - wells
+     - 630
+     - 0
+   * - extra1
+     - 785
+     - 0
+   * - density
+     - 850
+     - 0
+   * - extra0
+     - 5,062
+     - 0
+   * - extra4
+     - 13,347
+     - 0
+
+It ended at 03:13 UTC::
+
+  PASS  drc          3 of 3 items passed, 13595 s
+          note: not counted: 1430 markers inside black boxes, where a bond pad meets its I/O
+                cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+  SIGNOFF PARTIAL mezdra_extra_rules (not signed off): 1 passed; not run: ...
+
+PARTIAL is the verdict of a run with ``--only``. The extra rules find nothing in the
+project's own drawing, and the 1,430 markers of the back part are the count of r16,
+where a bond pad meets its I/O cell. Not checked here: the inside of the kit's SRAM,
+pads, bond pads and fillers.
